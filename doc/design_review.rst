@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reviewers who had only
+the statement of work and the plan and worked concrete cases through it. The
+table keeps each fault they showed, what changed in the plan, and the test or
+run that covers it. Cases S1 to S3 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The two fetch units wrote one word a cycle each. With the next stream a whole strip behind the previous one, or beats alternating, 128 write cycles blocked the window port and a block took 260 cycles.
+     - high
+     - Each fetch unit holds the even row and writes it with the odd row in one cycle, so a strip costs 32 port cycles a reference in any alignment (doc/plan.rst, Search window).
+     - ``+test=stalls`` (strip behind, alternating beats, gaps) and ``+test=workload`` (``cycles_per_vector`` at most 256)
+   * - R2
+     - The throughput figure left out the row-start preload: 960 + 240 x 256 cycles is 260 a vector.
+     - high
+     - The block slot is 252 cycles, and ``cycles_per_vector`` is a whole row's cycles over W at W = 240, preload included.
+     - ``+test=workload``, the goal on ``bench_cycles_per_vector``
+   * - R3
+     - The bicubic pass was counted at 128 cycles, but each position needs 11 filtered rows, so the loop came to 258 cycles, 274 at 8 lanes with a vertical pan.
+     - high
+     - Positions are grouped by horizontal offset and the vertical filters sweep every vertical offset from one buffer of 12 filtered rows, about 140 cycles.
+     - ``+test=workload`` (16 lanes). The 8-lane build is not simulated yet.
+   * - R4
+     - The six-cycle loop bound was to be checked from the testbench, which cannot see inside the block, and a refill write granted as the left candidate's address reaches the macros would push the read to cycle 7 unseen.
+     - high
+     - The assertion sits in ``mvr_sequencer``, and refill writes are held off from the registered compare result until the left read is issued.
+     - the assertion in every bench run; a mutant removing the hold-off
+   * - R5
+     - Bumps alternating on one 50 um array leave each rail 5 to 7 bumps, 2.8 to 3.9% of drop at the power virus against 2.4%.
+     - high
+     - Each rail has its own 50 um array, VSS offset by 25 um both ways, and sign-off feeds points spread over each landing pad.
+     - early IR check on the placed database, then the routed one
+   * - R6
+     - The kit's Liberty charges the SRAMs about 3.3 mW each when free-running, so the 2.0 mW figure for the field macros would need a negative adder.
+     - medium
+     - SRAM clocks are gated on access, and the macro power added at sign-off is the difference from the virus run, or zero where Liberty is already above the figure.
+     - power check on the first routed database
+   * - R7
+     - The kit's SRAM models OR each write into the old word, so the circular window and the in-place field row read back corrupted data.
+     - high
+     - The project's own models of both macros overwrite, and every simulation uses them.
+     - every bench run against the reference model, on RTL and netlists
+   * - R8
+     - A two-flop synchronous reset let the ports handshake for two or three edges after ``rst_n`` fell.
+     - medium
+     - Reset synchronizers assert at once, and their outputs clear the port handshake registers asynchronously.
+     - ``+test=resets`` (no handshake after assertion, at every clock phase)
+   * - R9
+     - A synchronous reset does nothing behind a closed clock gate, so stale flags survived reset and reached ``vec_tvalid``.
+     - high
+     - Reset forces every clock-gate enable on, and the minimum reset length counts the deepest gated pipeline.
+     - four-state reset simulation; gate-level runs from random starts
+   * - R10
+     - Each block freed only its oldest strip, so after a full row 14 slots stayed held and the next row's preload hung.
+     - high
+     - The last block of a row releases every slot, and no scoring crosses a row.
+     - ``+test=sizes`` (W = 1 with H = 1, W = 240 with H = 3)
+   * - R11
+     - A write of W in mid-frame took effect at once and mis-framed the rest of the frame.
+     - medium
+     - The block takes a register set only between frames, before it accepts a ``tuser`` beat, and STATUS shows which set is in use.
+     - ``+test=apb``
+   * - R12
+     - The LFSR start value, power-up contents of the row-above memory and field words beyond W reached the vectors.
+     - high
+     - The LFSR is reseeded each frame, and every absent neighbour is marked and never read.
+     - ``+test=sizes`` (W = 240 then W = 17), gate-level runs from random starts
+   * - S1
+     - With the previous stream paused 400 cycles in mid-strip, holding refill off until the left candidate's read would wait on a strip that waits on refill, and the block would hang. The last block of a row had no read to end the hold-off.
+     - high
+     - Refill is held off only while the next block is in the same row, its strips are complete and its independent candidates are read, and the six cycles count from then.
+     - ``+test=stalls`` (a source pausing in mid-strip while a block waits)
+   * - S2
+     - The next frame's preload could take a new register set while the last block of a frame was still being refined, so its ``tlast`` and class used the new size.
+     - medium
+     - No stream accepts a ``tuser`` beat until the frame's last vector word is formed; the set is then taken once and the streams open.
+     - ``+test=apb`` (commit during the last row)
+   * - S3
+     - After ``rst_n`` alone the three sources could restart on different frames, and nothing in the block could tell.
+     - medium
+     - The interface requires every source to restart at the first beat of the same frame after ``rst_n``, and the block drops beats before each ``tuser`` beat.
+     - ``+test=resets`` (``rst_n`` between the three ``tuser`` beats)

@@ -1,0 +1,476 @@
+Barite-MVR design plan
+======================
+
+Barite-MVR refines motion vectors for the frame-rate converter of a 4K120 TV
+SoC. It works on the half-resolution luma plane (1920 by 1080, 8 bits) and
+gives one vector for every 8x8 block of the interpolated plane, 240 by 135
+blocks a frame. A candidate vector ``v`` is scored by matching the previous
+frame displaced by ``-v/2`` against the next frame displaced by ``+v/2``. The
+block is one flat ASAP7 layout at 1.188 GHz with about 50,000 cells and twelve
+SRAM macros. doc/interface.rst defines what is seen at the ports. This page
+explains how the block is built and why its sizes are what they are.
+
+Data flow
+---------
+
+Each luma stream fills a search window of 16 strip slots by 64 rows, held in
+four ``fakeram_256x64`` macros. For each block the candidate generator builds
+24 vectors from the neighbours in the current and previous fields. The
+sequencer reads both windows for each candidate, five reads a candidate, and
+the bilinear lanes turn each read into 16 interpolated samples per reference
+and accumulate the SAD. The select unit adds the penalties and picks the
+bilinear winner. The sequencer then copies a 12 by 12 patch around the winner
+from each window into the patch buffer, releases the oldest strip, and starts
+the bicubic lanes, which score 16 quarter-sample positions around the winner
+from the patch alone. The best of these is the block's vector. It goes out on
+the vector stream, into the current-field row memory, and back to the
+candidate generator as the next block's left neighbour.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+     - Cells (estimate)
+   * - ``u_fetch_prev``, ``u_fetch_next``
+     - ``mvr_window_fetch``
+     - skid buffer, strip and row tracking, even and odd row pair writes
+     - 2 x 1,000
+   * - ``u_win_prev``, ``u_win_next``
+     - ``mvr_window_read``
+     - four window banks, address registers at the macros, read registers, alignment shifter
+     - 2 x 2,500
+   * - ``u_bilinear``
+     - ``mvr_bilinear``
+     - row reuse, bilinear interpolation of both references, absolute differences, adder tree, SAD per candidate
+     - 12,000
+   * - ``u_patch``
+     - ``mvr_patch``
+     - 12 by 12 pixels of each reference around the bilinear winner
+     - 6,000
+   * - ``u_bicubic``
+     - ``mvr_bicubic``
+     - horizontal filter into a 12-row buffer, vertical filter, SAD per position
+     - 19,000
+   * - ``u_cand``
+     - ``mvr_candidates``
+     - field input, four field memories, update generator, candidate set, penalties, clamp
+     - 4,000
+   * - ``u_seq``
+     - ``mvr_sequencer``
+     - frame and block schedule, window port arbitration, read commands, the recursive loop
+     - 1,500
+   * - ``u_select``
+     - ``mvr_select``
+     - bilinear and bicubic minimum, occlusion class, output stream
+     - 1,500
+   * - ``u_regs``
+     - ``mvr_apb_regs``
+     - APB registers on ``pclk``, set and status crossings, interrupt
+     - 2,000
+   * - ``u_rst_clk``, ``u_rst_pclk``
+     - ``mvr_reset_sync``
+     - reset synchronizers
+     -
+
+Wrappers keep every cell of a kind in one place: ``mvr_sram_256x64`` and
+``mvr_sram_256x32`` (macro, its address and data registers, its clock gate),
+``mvr_clock_gate`` (ICGx1 with the test enable on ``scan_en``),
+``mvr_sync`` (two-flop synchronizer) and ``mvr_reset_sync``.
+
+Search window
+-------------
+
+A window bank is chosen by row parity and strip-slot parity,
+``bank = 2 * row[0] + slot[0]``, at address ``{row[5:1], slot[3:1]}``. Within
+a block row the strips are numbered ``k = 0`` to ``W+13`` (strip ``-7`` is
+``k = 0``) and strip ``k`` lives in slot ``k mod 16``. While block ``x`` is
+scored the slots hold strips ``k = x`` to ``x+14``, and the sixteenth slot
+takes strip ``x+15`` for the next block. The fetch unit may start strip ``k``
+once ``k < 16 + releases``, where ``releases`` counts the strips released in
+this row. A block releases its oldest strip after its patch load. The last
+block of a row releases every slot, and only then does the fetch unit start
+the next row, so no slot ever holds two rows.
+
+Each fetch unit holds the even row of a strip and writes it with the odd row
+in one cycle, to banks ``{0, p}`` and ``{1, p}`` at the same address. A strip
+therefore costs 32 port cycles a reference, whatever the alignment of the two
+streams (design review R1).
+
+A read takes one even and one odd row of two neighbouring strips from all
+four banks. The alignment shifter turns the 16 pixels of each row into the
+nine pixels starting at the read's column offset.
+
+Clamp
+-----
+
+The clamp (doc/interface.rst, Clamp) follows from the window. For the next
+reference a candidate's integer displacement is ``floor(vx / 4)``, so the
+nine bilinear columns start at ``56 + floor(vx / 4)`` and must stay in strips
+0 to 14. The patch of the refinement starts one column left of the lowest
+bicubic position, ``56 + floor((vx - 1) / 4) - 1`` for the next reference and
+``56 + floor((-vx - 2) / 4) - 1`` for the previous one, and must leave room
+for three strips. Both hold for ``vx`` in -196..196. Rows give ``vy`` in
+-104..104 in the same way, with the patch's 12 rows inside the 64.
+
+Schedule
+--------
+
+A row of W = 240 blocks must finish in 61,440 cycles, preload included. The
+preload of 15 strips is 960 beats a stream and takes at least 960 cycles, so
+we budget each block at 252 cycles: 240 x 252 + 960 = 61,440 (design review
+R2).
+
+.. list-table:: Window port cycles a block, 16 lanes
+   :header-rows: 1
+
+   * - Use
+     - Cycles
+   * - 24 bilinear candidates, 5 reads each
+     - 120
+   * - patch load, 6 row pairs by 2 strip pairs
+     - 12
+   * - refill, 32 writes a reference, worst case with the streams out of step
+     - 64
+   * - total
+     - 196
+
+The bicubic lanes work only from the patch, so the window port serves the
+next block while they run. They take the 16 positions in four groups by
+horizontal offset. For each group the horizontal filters produce one filtered
+row a cycle into a buffer of 12 rows, and the vertical filters start on the
+fourth row and produce one output row of eight samples a cycle for each of the
+four vertical offsets: about 4 x (3 + 32) = 140 cycles (design review R3).
+
+The recursive loop runs from block n's final compare through block n+1's
+dependent candidates, its bilinear winner, its patch load and its bicubic
+pass to its own final compare.
+
+.. list-table:: Recursive loop, 16 lanes
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - final compare to first left-candidate read data registered
+     - 6
+   * - four dependent candidates, 5 reads each
+     - 20
+   * - bilinear pipeline and winner
+     - 10
+   * - patch load and its read latency
+     - 16
+   * - bicubic pass and its pipeline
+     - 146
+   * - final compare
+     - 2
+   * - total
+     - 200
+
+The next block's 20 independent candidates (100 port cycles) and up to 64
+refill cycles share the 146 cycles of the bicubic pass. When they overrun it,
+the left read waits for them, so the loop grows to at most about 224 cycles,
+still inside the 252-cycle slot.
+
+Recursive loop timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The six cycles from the final compare to the first read of the left
+candidate are:
+
+1. cycle t: the select unit's final result register holds block n's vector
+   (``final_valid``);
+2. t+1: the candidate unit's dependent registers hold ``L`` and its three
+   updates, clamped;
+3. t+2: the sequencer's read command register holds the first read of ``L``;
+4. t+3: the bank address registers at the macros hold its addresses;
+5. t+4: the macros return the data;
+6. t+5: the read registers hold it.
+
+The left read can only be issued when block n+1 is in the same row as block
+n, its candidate set has been taken, its strips are complete and all its
+independent candidates have been read. The sequencer holds refill writes off
+from t+1 until the left read is issued, and only while those conditions hold,
+so a late strip cannot deadlock the loop. If they do not hold at t, the six
+cycles count from the first cycle in which they do. An assertion in
+``mvr_sequencer`` checks the bound in every testbench run.
+
+Frames
+~~~~~~
+
+The sequencer is idle between frames. It asks the register unit to take a
+pending set, waits for the answer, and then opens the frame: the fetch units,
+the candidate unit and the select unit all get ``frame_open``. The frame ends
+when the select unit has formed the word of block (W-1, H-1). Until then no
+stream can start a new frame, so the last block of a frame is always scored
+with the set that its frame started with.
+
+Internal interfaces
+-------------------
+
+All units run on ``clk`` except the APB half of ``u_regs``. ``rst_n`` below
+is the synchronized reset of the unit's domain. It acts synchronously on
+control registers and asynchronously only on the port handshake registers.
+Data registers have no reset. Every clock gate's enable is forced on while
+``rst_n`` is low. Vectors are ``vx`` (9 bits) and ``vy`` (8 bits), signed,
+as in the vector word.
+
+Read tag
+~~~~~~~~
+
+Each read carries an 18-bit tag through the window read pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17
+     - kind: 0 bilinear, 1 patch
+   * - 16:13
+     - step: read number within the candidate (0 to 4) or the patch (0 to 11)
+   * - 12:8
+     - candidate index (bilinear reads)
+   * - 7:6, 5:4
+     - ``fx``, ``fy`` of the previous reference
+   * - 3:2, 1:0
+     - ``fx``, ``fy`` of the next reference
+
+The five reads of a candidate and the twelve reads of a patch are issued in
+consecutive cycles. Refill writes only come between them.
+
+mvr_window_fetch
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``s_tdata``, ``s_tvalid``, ``s_tlast``, ``s_tuser``, ``s_tready``
+     - in, in, in, in, out
+     - 64, 1, 1, 1, 1
+     - luma stream (``s_tready`` registered)
+   * - ``cfg_width``, ``cfg_height``
+     - in
+     - 8, 8
+     - set in use
+   * - ``frame_open``
+     - in
+     - 1
+     - pulse, the stream may take its ``tuser`` beat
+   * - ``strip_release``, ``row_release``
+     - in
+     - 1, 1
+     - pulses from the sequencer
+   * - ``wr_req``, ``wr_slot``, ``wr_pair``, ``wr_even``, ``wr_odd``
+     - out
+     - 1, 4, 5, 64, 64
+     - registered write request of rows ``2 wr_pair`` and ``2 wr_pair + 1``
+   * - ``wr_grant``
+     - in
+     - 1
+     - the write happens in this cycle
+   * - ``fetch_row``, ``strips_done``
+     - out
+     - 8, 8
+     - block row being fetched, and its strips fully written
+   * - ``frame_done``
+     - out
+     - 1
+     - every strip of the frame is written, until the next ``frame_open``
+   * - ``err_tlast``, ``err_tuser``, ``err_drop``
+     - out
+     - 1, 1, 1
+     - one-cycle event pulses
+
+mvr_window_read
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``wr_en``, ``wr_slot``, ``wr_pair``, ``wr_even``, ``wr_odd``
+     - in
+     - 1, 4, 5, 64, 64
+     - granted write
+   * - ``rd_en``, ``rd_row``, ``rd_slot``, ``rd_shift``, ``rd_tag``
+     - in
+     - 1, 6, 4, 3, 18
+     - read command, rows ``rd_row`` and ``rd_row + 1``, strips in slots ``rd_slot`` and ``rd_slot + 1`` (mod 16)
+   * - ``out_valid``, ``out_tag``, ``out_top``, ``out_bot``
+     - out
+     - 1, 18, 72, 72
+     - nine pixels of each row from column ``rd_shift`` of the first strip, pixel k in bits ``8k+7:8k``
+
+``out_valid`` is high exactly four cycles after ``rd_en``. ``wr_en`` and
+``rd_en`` are never high together.
+
+mvr_bilinear
+~~~~~~~~~~~~
+
+Inputs are both window read outputs. Reads of kind patch are ignored. Step 0
+gives output row 0 from the top and bottom rows. Steps 1 to 3 give rows
+``2s-1`` (the kept bottom row of the step before with this top row) and
+``2s``. Step 4 gives row 7 only. Output: ``sad_valid``, ``sad_index`` (5),
+``sad_value`` (14), one result per candidate in read order, a fixed number of
+cycles after its step 4.
+
+mvr_patch
+~~~~~~~~~
+
+Inputs are both window read outputs of kind patch. Step ``s`` covers patch
+rows ``2 floor(s/2)`` and ``+1``. An even step fills patch columns 0 to 7 from
+pixels 0 to 7, an odd step columns 8 to 11 from pixels 0 to 3. Outputs are
+``patch_prev`` and ``patch_next`` (1,152 bits each, pixel at column c and row
+r in bits ``8(12r+c)+7 : 8(12r+c)``) and ``patch_done``, a pulse once step 11
+is stored.
+
+For a reference whose winner displacement is ``d`` (``+w`` next, ``-w``
+previous), the patch starts at window column ``56 + floor(dmin_x / 4) - 1``
+and row ``28 + floor(dmin_y / 4) - 1``, where ``dmin`` is ``w - 1`` for the
+next reference and ``-w - 2`` for the previous one. The sequencer reads
+from there and the bicubic unit indexes from there.
+
+mvr_bicubic
+~~~~~~~~~~~
+
+Inputs: ``start`` (pulse), ``win_vx``, ``win_vy`` (the bilinear winner),
+``patch_prev``, ``patch_next``. Outputs: ``res_valid``, ``res_index`` (4),
+``res_sad`` (14), one result per position in order 0 to LANES-1, and
+``busy``. The patch must not change while ``busy`` is high.
+
+mvr_candidates
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``cfg_width``, ``cfg_height``, ``cfg_pen_zero``, ``cfg_pen_spatial``, ``cfg_pen_temporal``, ``cfg_pen_update``, ``cfg_occ_penalty``, ``cfg_seed``
+     - in
+     - 8 each, ``cfg_seed`` 16
+     - set in use
+   * - ``frame_open``
+     - in
+     - 1
+     - pulse: reseed, block position to (0, 0), field stream may take its ``tuser`` word
+   * - ``s_tdata``, ``s_tvalid``, ``s_tlast``, ``s_tuser``, ``s_tready``
+     - in, in, in, in, out
+     - 32, 1, 1, 1, 1
+     - field stream
+   * - ``err_tlast``, ``err_tuser``, ``err_drop``
+     - out
+     - 1, 1, 1
+     - event pulses
+   * - ``set_valid``, ``set_take``
+     - out, in
+     - 1, 1
+     - the independent candidates of the next block in raster order are ready, and are taken
+   * - ``set_vx``, ``set_vy``, ``set_pen``
+     - out
+     - 20 x 9, 20 x 8, 20 x 9
+     - candidates 0 to 19, clamped, with penalties, valid with ``set_valid``
+   * - ``final_valid``, ``final_word``
+     - in
+     - 1, 32
+     - the output word of the block just refined
+   * - ``dep_valid``, ``dep_vx``, ``dep_vy``, ``dep_pen``
+     - out
+     - 1, 4 x 9, 4 x 8, 4 x 9
+     - candidates 20 to 23 of the block last taken
+
+For a block with x > 0, ``dep_valid`` rises in the cycle after
+``final_valid`` for block x-1 (or after ``set_take``, whichever is later).
+For x = 0 it rises after ``set_take``. A set is valid only when the field rows
+it reads are complete. ``final_word`` is also written into the current-field
+row memory at address x.
+
+mvr_select
+~~~~~~~~~~
+
+Inputs: the bilinear results, ``pen_table`` (24 x 9 bits from the sequencer,
+stable while a block is scored), the bicubic results, ``win_vx`` and
+``win_vy`` of the block being refined, ``cfg_width``, ``cfg_height``,
+``cfg_occ_threshold``, ``cfg_unreliable``, ``frame_open`` and the output
+stream. Outputs: ``bl_valid`` and ``bl_index`` (the bilinear winner, after
+the last candidate's result), ``final_valid`` and ``final_word`` (a register,
+one pulse a block), ``frame_end`` (pulse when the word of block (W-1, H-1) is
+formed), ``out_space`` (the output queue can take one more word) and the
+vector stream.
+
+mvr_apb_regs
+~~~~~~~~~~~~
+
+The APB side holds the programmed registers and a held set. A commit copies
+the programmed set into the held set and raises a request level that crosses
+to ``clk`` through ``mvr_sync``. On the ``clk`` side, ``boundary`` (a pulse
+from the sequencer) takes the held set into the set in use if the request is
+seen, toggles STATUS.set and raises the acknowledge, and ``boundary_done``
+answers one or two cycles later in either case. Status goes back to
+``pclk`` by the same four-phase handshake with held data.
+
+Clocks and resets
+-----------------
+
+``clk`` (841.7 ps) and ``pclk`` (10 ns) are asynchronous. The set and status
+crossings are four-phase handshakes, with the data held stable from before
+the request until after the acknowledge, so only the request and acknowledge
+levels pass through synchronizers. A one-sided reset can only delay, repeat
+or drop a transfer, never mix its bits (doc/interface.rst, Resets).
+
+``mvr_reset_sync`` asserts its output at once and releases it after two
+edges of its clock. The output clears the handshake registers of the ports
+(``prev_tready``, ``next_tready``, ``field_tready``, ``vec_tvalid``,
+``pready``) asynchronously, so nothing is accepted once a reset is asserted
+(design review R8). Every other control register is a plain flip-flop with a
+synchronous reset, which maps to a scan flop. Reset forces every clock-gate
+enable on, so gated registers see the reset edges (design review R9). The
+minimum lengths in doc/interface.rst cover the synchronizer (2 cycles), the
+gate enables, and a margin.
+
+Scan
+----
+
+Full scan with 16 chains on ``clk`` and one on ``pclk``, balanced, stitched
+by location after a first placement. No chain ends on a synchronizer's first
+stage. The asynchronously cleared flip-flops have no scan twin in the kit
+and are handled by the layout scripts. In shift mode both clocks run at
+10 ns and ``scan_en`` is 1, which also opens every clock gate through its
+test enable.
+
+Verification plan
+-----------------
+
+The reference model (tb/) is written from doc/interface.rst alone and
+predicts every output word. The testbench checks the block against it word
+for word and runs these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=workload``
+     - full-width rows at W = 240 with every stream ready, ``cycles_per_vector`` (R1, R2, R3)
+   * - ``+test=virus``
+     - 20,000 cycles of noise on both references and candidates over the full vector range, for power
+   * - ``+test=resets``
+     - each reset alone in mid-traffic and both together, at their minimum lengths, from random points, with an access in the first cycle after each release (R8, R9)
+   * - ``+test=stalls``
+     - backpressure on the output, gaps and out-of-step streams, a strip arriving late while a block waits on it (R1, second review case 1)
+   * - ``+test=sizes``
+     - W = 1 with H = 1, W = 240 with H = 3, a W = 240 frame followed by W = 17 (R10, R12)
+   * - ``+test=malformed``
+     - misplaced ``tlast`` and ``tuser``, short strips, beats before ``tuser``
+   * - ``+test=apb``
+     - unmapped addresses, out-of-range sizes, writes and commits at random points of a frame, the frame boundary included (R11, second review case 2)
