@@ -1,0 +1,39 @@
+# Synthesis, layout, simulation and equivalence tools
+#
+# flow/flow.mk and the top Makefile use only the generic names below
+# (SYNTHESIZE, LAYOUT_EXE, LAYOUT_RUN, SIMULATE, the equiv target).
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+NUM_CORES ?= 8
+
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Synthesis
+# Run from the project root with SYNTH_DIR (results), RTL_FILES and
+# SYNTH_DONT_USE set by the caller.
+SYNTHESIZE = env PLATFORM_DIR=$(ASAP7_DIR) SYNTH_TOP=mvr SYNTH_OUT=$(SYNTH_DIR) \
+  SYNTH_SOURCES='$(RTL_FILES)' SYNTH_SDC=$(SYNTH_SDC) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_MACROS='fakeram_256x64 fakeram7_256x32' SYNTH_CACHE=$(SYNTH_CACHE) NUM_CORES=$(NUM_CORES) \
+  $(GATESYN) $(TOOLS_DIR)/synth.tcl
+
+# Layout
+# The flow's scripts keep to OpenROAD's commands, which the router takes.
+LAYOUT_EXE = $(LAYPNR)
+LAYOUT_RUN = $(LAYPNR) -exit
+
+# Simulation, four-state, for the testbench and netlist runs
+SIMULATE = $(POPPY) sim
+
+# Equivalence job and the project's own simulations of netlists
+include $(TOOLS_DIR)/checks.mk
+
+TOOLS_EMPTY :=
+TOOLS_SPACE := $(TOOLS_EMPTY) $(TOOLS_EMPTY)
+TOOLS_COMMA := ,
