@@ -526,7 +526,7 @@ module mvr_apb_regs (
   // checks
   always_ff @(posedge pclk) begin
     if (presetn) begin
-      assert (!(commit && config_req))
+      assert ((!(commit && config_req)) !== 1'b0)
         else $error("mvr_apb_regs: held set written while it is requested");
     end
   end

@@ -55,44 +55,43 @@ module mvr_bicubic
     logic signed [13:0] outer;
   } filter_parts_t;
 
-  // Taps in filter order, reversed for phase 3, whose coefficients mirror phase 1. Phase 0
-  // sums 64 times tap 1, so it rounds back to that tap unchanged.
+  // Phase decoded once per sample group, so that each copy drives only one sample's taps.
+  typedef struct packed {
+    logic wide;
+    logic even;
+    logic through;
+  } phase_t;
+
+  function automatic phase_t decode_phase(input logic [1:0] phase);
+    phase_t result;
+    result.wide = phase[0];
+    result.even = phase == 2'd2;
+    result.through = phase == 2'd0;
+    return result;
+  endfunction
+
+  // Taps in filter order. Phase 3 mirrors phase 1, so its callers hand over the taps reversed.
+  // Phase 0 sums 64 times tap 1, so it rounds back to that tap unchanged.
   function automatic filter_parts_t filter_parts(
-    input logic [1:0] phase,
-    input logic [7:0] x0,
-    input logic [7:0] x1,
-    input logic [7:0] x2,
-    input logic [7:0] x3
+    input phase_t     phase,
+    input logic [7:0] tap0,
+    input logic [7:0] tap1,
+    input logic [7:0] tap2,
+    input logic [7:0] tap3
   );
-    logic          reversed;
-    logic          wide;
-    logic          even;
-    logic          through;
-    logic [7:0]    a;
-    logic [7:0]    b;
-    logic [7:0]    c;
-    logic [7:0]    d;
     filter_parts_t parts;
-    reversed = phase == 2'd3;
-    wide = phase[0];
-    even = phase == 2'd2;
-    through = phase == 2'd0;
-    a = reversed ? x2 : x1;
-    b = reversed ? x3 : x0;
-    c = reversed ? x1 : x2;
-    d = reversed ? x0 : x3;
 
-    // 64a, 54a, or 36a + 32c
-    parts.centre = 15'({a, 5'd0});
-    parts.centre = parts.centre + (through ? 15'({a, 5'd0}) : wide ? 15'({a, 4'd0}) : 15'({c, 5'd0}));
-    parts.centre = parts.centre + (through ? 15'd0 : 15'({a, 2'd0}));
-    parts.centre = parts.centre + (wide ? 15'({a, 1'd0}) : 15'd0);
+    // 64 t1, 54 t1, or 36 t1 + 32 t2
+    parts.centre = 15'({tap1, 5'd0});
+    parts.centre = parts.centre + (phase.through ? 15'({tap1, 5'd0}) : phase.wide ? 15'({tap1, 4'd0}) : 15'({tap2, 5'd0}));
+    parts.centre = parts.centre + (phase.through ? 15'd0 : 15'({tap1, 2'd0}));
+    parts.centre = parts.centre + (phase.wide ? 15'({tap1, 1'd0}) : 15'd0);
 
-    // 16c - 4b - 2d, or 4c - 4b - 4d, with the rounding constant
+    // 16 t2 - 4 t0 - 2 t3, or 4 t2 - 4 t0 - 4 t3, with the rounding constant
     parts.outer = 14'd32;
-    parts.outer = parts.outer + (wide ? 14'({c, 4'd0}) : even ? 14'({c, 2'd0}) : 14'd0);
-    parts.outer = parts.outer - (through ? 14'd0 : 14'({b, 2'd0}));
-    parts.outer = parts.outer - (wide ? 14'({d, 1'd0}) : even ? 14'({d, 2'd0}) : 14'd0);
+    parts.outer = parts.outer + (phase.wide ? 14'({tap2, 4'd0}) : phase.even ? 14'({tap2, 2'd0}) : 14'd0);
+    parts.outer = parts.outer - (phase.through ? 14'd0 : 14'({tap0, 2'd0}));
+    parts.outer = parts.outer - (phase.wide ? 14'({tap3, 1'd0}) : phase.even ? 14'({tap3, 2'd0}) : 14'd0);
     return parts;
   endfunction
 
@@ -242,7 +241,8 @@ module mvr_bicubic
 
   logic       h2_valid;
   logic [3:0] h2_row;
-  logic [1:0] h2_phase [2];
+  phase_t     h2_phase [2][SAMPLES];
+  logic       h2_reversed [2][SAMPLES];
   logic [7:0] h2_taps [2][SPAN];
 
   always_ff @(posedge gclk) begin
@@ -256,7 +256,10 @@ module mvr_bicubic
   always_ff @(posedge gclk) begin
     h2_row <= h1_row;
     for (int frame = 0; frame < 2; frame++) begin
-      h2_phase[frame] <= h1_phase[frame];
+      for (int i = 0; i < SAMPLES; i++) begin
+        h2_phase[frame][i] <= decode_phase(h1_phase[frame]);
+        h2_reversed[frame][i] <= h1_phase[frame] == 2'd3;
+      end
       for (int k = 0; k < SPAN; k++) begin
         h2_taps[frame][k] <= row_pixels[frame][4'(h1_column[frame]) + 4'(k)];
       end
@@ -281,8 +284,13 @@ module mvr_bicubic
     h3_row <= h2_row;
     for (int frame = 0; frame < 2; frame++) begin
       for (int i = 0; i < SAMPLES; i++) begin
-        h3_parts[frame][i] <= filter_parts(h2_phase[frame], h2_taps[frame][i], h2_taps[frame][i + 1],
-                                           h2_taps[frame][i + 2], h2_taps[frame][i + 3]);
+        if (h2_reversed[frame][i]) begin
+          h3_parts[frame][i] <= filter_parts(h2_phase[frame][i], h2_taps[frame][i + 3], h2_taps[frame][i + 2],
+                                             h2_taps[frame][i + 1], h2_taps[frame][i]);
+        end else begin
+          h3_parts[frame][i] <= filter_parts(h2_phase[frame][i], h2_taps[frame][i], h2_taps[frame][i + 1],
+                                             h2_taps[frame][i + 2], h2_taps[frame][i + 3]);
+        end
       end
     end
   end
@@ -313,26 +321,31 @@ module mvr_bicubic
   assign next_y_sum = 3'(low_next_y) + 3'(NEXT_Y_FIRST) + 3'(line_offset);
   assign prev_y_sum = 3'(low_prev_y) + 3'(PREV_Y_FIRST) - 3'(line_offset);
 
-  logic [3:0] v1_base [2];
+  // Phase 3 takes its four rows in reverse order, picked here rather than at the filter.
+  logic [3:0] v1_row [2][4];
   logic [1:0] v1_phase [2];
 
   always_ff @(posedge gclk) begin
-    v1_base[PREV] <= 4'(line_in_position) + 4'(prev_y_sum[2]);
-    v1_base[NEXT] <= 4'(line_in_position) + 4'(next_y_sum[2]);
+    for (int k = 0; k < 4; k++) begin
+      v1_row[PREV][k] <= 4'(line_in_position) + 4'(prev_y_sum[2]) + ((prev_y_sum[1:0] == 2'd3) ? 4'(3 - k) : 4'(k));
+      v1_row[NEXT][k] <= 4'(line_in_position) + 4'(next_y_sum[2]) + ((next_y_sum[1:0] == 2'd3) ? 4'(3 - k) : 4'(k));
+    end
     v1_phase[PREV] <= prev_y_sum[1:0];
     v1_phase[NEXT] <= next_y_sum[1:0];
   end
 
-  // stage 1: four buffer rows from the base
+  // stage 1: four buffer rows
 
-  logic [1:0] v2_phase [2];
+  phase_t     v2_phase [2][SAMPLES];
   logic [7:0] v2_taps [2][4][SAMPLES];
 
   always_ff @(posedge gclk) begin
     for (int frame = 0; frame < 2; frame++) begin
-      v2_phase[frame] <= v1_phase[frame];
+      for (int i = 0; i < SAMPLES; i++) begin
+        v2_phase[frame][i] <= decode_phase(v1_phase[frame]);
+      end
       for (int k = 0; k < 4; k++) begin
-        v2_taps[frame][k] <= filtered[frame][v1_base[frame] + 4'(k)];
+        v2_taps[frame][k] <= filtered[frame][v1_row[frame][k]];
       end
     end
   end
@@ -344,7 +357,7 @@ module mvr_bicubic
   always_ff @(posedge gclk) begin
     for (int frame = 0; frame < 2; frame++) begin
       for (int i = 0; i < SAMPLES; i++) begin
-        v3_parts[frame][i] <= filter_parts(v2_phase[frame], v2_taps[frame][0][i], v2_taps[frame][1][i],
+        v3_parts[frame][i] <= filter_parts(v2_phase[frame][i], v2_taps[frame][0][i], v2_taps[frame][1][i],
                                            v2_taps[frame][2][i], v2_taps[frame][3][i]);
       end
     end
@@ -438,7 +451,7 @@ module mvr_bicubic
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(start && busy))
+      assert ((!(start && busy)) !== 1'b0)
         else $error("mvr_bicubic: start while busy");
     end
   end

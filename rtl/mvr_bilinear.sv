@@ -77,7 +77,7 @@ module mvr_bilinear
   logic [9:0]  top_q [2][8];
   logic [9:0]  bot_q [2][8];
   logic [9:0]  keep_q [2][8];
-  logic [1:0]  fy_q [2];
+  logic [1:0]  fy_q [2][8];
   logic [7:0]  upper_q [2][8];
   logic [7:0]  lower_q [2][8];
   logic [7:0]  upper_diff_q [8];
@@ -131,11 +131,12 @@ module mvr_bilinear
     end
   end
 
-  // horizontal filters, and the bottom row kept for the next read
+  // horizontal filters, the bottom row kept for the next read, and a copy of the vertical
+  // fraction for each lane to keep its fanout low
   for (genvar reference = 0; reference < 2; reference++) begin : g_reference
     always_ff @(posedge lane_clk) begin
-      fy_q[reference] <= in_fy[reference];
       for (int lane = 0; lane < 8; lane++) begin
+        fy_q[reference][lane] <= in_fy[reference];
         top_q[reference][lane] <= horizontal(in_fx[reference], in_top[reference][8*lane +: 8], in_top[reference][8*lane+8 +: 8]);
         bot_q[reference][lane] <= horizontal(in_fx[reference], in_bot[reference][8*lane +: 8], in_bot[reference][8*lane+8 +: 8]);
         keep_q[reference][lane] <= bot_q[reference][lane];
@@ -145,8 +146,8 @@ module mvr_bilinear
     // vertical filters: kept row over top row, top row over bottom row
     always_ff @(posedge lane_clk) begin
       for (int lane = 0; lane < 8; lane++) begin
-        upper_q[reference][lane] <= vertical(fy_q[reference], keep_q[reference][lane], top_q[reference][lane]);
-        lower_q[reference][lane] <= vertical(fy_q[reference], top_q[reference][lane], bot_q[reference][lane]);
+        upper_q[reference][lane] <= vertical(fy_q[reference][lane], keep_q[reference][lane], top_q[reference][lane]);
+        lower_q[reference][lane] <= vertical(fy_q[reference][lane], top_q[reference][lane], bot_q[reference][lane]);
       end
     end
   end
@@ -179,13 +180,13 @@ module mvr_bilinear
   // both windows are read together, five reads a candidate in consecutive cycles
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (prev_valid == next_valid)
+      assert ((prev_valid == next_valid) !== 1'b0)
         else $error("window reads out of step");
-      assert (!prev_valid || prev_tag[TAG_W-1:TAG_INDEX_LSB] == next_tag[TAG_W-1:TAG_INDEX_LSB])
+      assert ((!prev_valid || prev_tag[TAG_W-1:TAG_INDEX_LSB] == next_tag[TAG_W-1:TAG_INDEX_LSB]) !== 1'b0)
         else $error("window read tags differ");
-      assert (!in_valid || prev_tag[TAG_STEP_LSB +: 4] <= 4'(LAST_STEP))
+      assert ((!in_valid || prev_tag[TAG_STEP_LSB +: 4] <= 4'(LAST_STEP)) !== 1'b0)
         else $error("bilinear step out of range");
-      assert (!in_valid || in_step == 3'd0 || (valid_q[1] && step_q[0] == in_step - 3'd1 && index_q[0] == in_index))
+      assert ((!in_valid || in_step == 3'd0 || (valid_q[1] && step_q[0] == in_step - 3'd1 && index_q[0] == in_index)) !== 1'b0)
         else $error("bilinear reads not consecutive");
     end
   end

@@ -212,6 +212,10 @@ module mvr_candidates
   logic       row_end;
   logic       row_room;
   logic       next_row_room;
+  logic [2:0] stream_ahead;
+  logic       stream_last;
+  logic       stream_done;
+  logic       read_advance;
   logic       ready_next;
 
   // generator position and window stage
@@ -226,6 +230,7 @@ module mvr_candidates
   logic        win_busy;
   logic [7:0]  win_x;
   logic [7:0]  win_y;
+  logic        win_last;
   logic [1:0]  win_memory0;
   logic [1:0]  win_memory1;
   logic        win_read_above;
@@ -238,7 +243,6 @@ module mvr_candidates
   logic [2:0]  pipe_centre;
   logic        win_full;
   logic        compute;
-  logic [7:0]  read_row;
   field_word_t window [3][3];
 
   // draws
@@ -277,9 +281,11 @@ module mvr_candidates
   assign stream_word = beat && (stream_active || s_tuser);
   assign row_end = stream_word && stream_col_last;
 
-  // A row may go only into the memory that the generator's row no longer reads.
-  assign row_room = (stream_row < cfg_height) && (9'(stream_row) < 9'(read_row) + 9'd3);
-  assign next_row_room = (9'(stream_row) + 9'd1 < 9'(cfg_height)) && (9'(stream_row) < 9'(read_row) + 9'd2);
+  // A row may go only into the memory that the generator's row no longer reads, so the stream
+  // may run at most three rows ahead of the generator's read row. The distance and the end of the
+  // frame are kept in registers to keep the comparisons off the path to s_tready.
+  assign row_room = !stream_done && (stream_ahead < 3'd3);
+  assign next_row_room = !stream_done && !stream_last && (stream_ahead < 3'd2);
   assign ready_next = frame_open
                    || (stream_wait && !stream_word)
                    || ((stream_active || stream_word) && (row_end ? next_row_room : row_room));
@@ -289,6 +295,23 @@ module mvr_candidates
       s_tready <= 1'b0;
     end else begin
       s_tready <= ready_next;
+    end
+  end
+
+  // The last block of a row frees its field memory for row y+3.
+  assign read_advance = compute && win_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_open) begin
+      stream_ahead <= '0;
+      stream_last <= cfg_height == 8'd1;
+      stream_done <= 1'b0;
+    end else begin
+      stream_ahead <= stream_ahead + 3'(row_end) - 3'(read_advance);
+      if (row_end) begin
+        stream_last <= stream_row + 8'd2 == cfg_height;
+        stream_done <= stream_last;
+      end
     end
   end
 
@@ -368,6 +391,7 @@ module mvr_candidates
       win_busy <= 1'b0;
       win_x <= '0;
       win_y <= '0;
+      win_last <= 1'b0;
       win_memory0 <= '0;
       win_memory1 <= '0;
       win_read_above <= 1'b0;
@@ -384,6 +408,7 @@ module mvr_candidates
         win_busy <= 1'b1;
         win_x <= gen_x;
         win_y <= gen_y;
+        win_last <= gen_x == last_col;
         win_memory0 <= gen_memory;
         win_memory1 <= next_memory(gen_memory);
         win_read_above <= gen_y != 8'd0;
@@ -455,15 +480,6 @@ module mvr_candidates
           window[ROW1][RIGHT] <= unpack_word(row1_read);
         end
       end
-    end
-  end
-
-  // The last block of a row frees its field memory for row y+3.
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_open) begin
-      read_row <= '0;
-    end else if (compute && win_x == last_col) begin
-      read_row <= win_y + 8'd1;
     end
   end
 
@@ -656,13 +672,13 @@ module mvr_candidates
   assign dep_now_take = set_take && (!offer_left || (outstanding == 2'd0) || ((outstanding == 2'd1) && final_valid));
   assign dep_now_final = dep_wait && final_valid && (outstanding == 2'd2);
   assign dep_load = dep_now_take || dep_now_final;
-  assign dep_left = set_take ? offer_left : 1'b1;
+  assign dep_left = dep_wait || offer_left;
   assign dep_base = final_valid ? unpack_word(final_word) : left_word;
 
   always_comb begin
     dep_update[0] = '0;
     for (int draw = 0; draw < NDEP - 1; draw++) begin
-      dep_update[draw + 1] = set_take ? offer_update[draw] : taken_update[draw];
+      dep_update[draw + 1] = dep_wait ? taken_update[draw] : offer_update[draw];
     end
   end
 
@@ -696,22 +712,22 @@ module mvr_candidates
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!set_take || set_valid)
+      assert ((!set_take || set_valid) !== 1'b0)
         else $error("mvr_candidates: set taken while none is valid");
-      assert (!set_take || !dep_wait)
+      assert ((!set_take || !dep_wait) !== 1'b0)
         else $error("mvr_candidates: set taken before the last set's dependent candidates");
-      assert (!set_take || outstanding != 2'd3)
+      assert ((!set_take || outstanding != 2'd3) !== 1'b0)
         else $error("mvr_candidates: more than three sets taken and not refined");
-      assert (!final_valid || outstanding != 2'd0)
+      assert ((!final_valid || outstanding != 2'd0) !== 1'b0)
         else $error("mvr_candidates: refined word with no taken set");
       for (int memory = 0; memory < 3; memory++) begin
-        assert (!(field_we[memory] && read_issue && ((win_memory0 == 2'(memory))
-                                                  || (win_read_row1 && (win_memory1 == 2'(memory))))))
+        assert ((!(field_we[memory] && read_issue && ((win_memory0 == 2'(memory))
+                                                   || (win_read_row1 && (win_memory1 == 2'(memory)))))) !== 1'b0)
           else $error("mvr_candidates: field row written into a memory being read");
       end
-      assert (!(read_issue && win_read_above)
-              || ((final_y + 8'd1 == win_y) && (final_x > read_addr))
-              || ((final_y == win_y) && (final_x <= read_addr)))
+      assert ((!(read_issue && win_read_above)
+               || ((final_y + 8'd1 == win_y) && (final_x > read_addr))
+               || ((final_y == win_y) && (final_x <= read_addr))) !== 1'b0)
         else $error("mvr_candidates: row-above word read before it is written or after it is overwritten");
     end
   end

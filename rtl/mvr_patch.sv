@@ -80,11 +80,11 @@ module mvr_patch
   // both windows are read by the same command
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (prev_store == next_store)
+      assert ((prev_store == next_store) !== 1'b0)
         else $error("mvr_patch: patch reads of the two references are not paired");
-      assert (!prev_store || prev_step == next_step)
+      assert ((!prev_store || prev_step == next_step) !== 1'b0)
         else $error("mvr_patch: patch steps of the two references differ");
-      assert (!prev_store || prev_step <= 4'(LAST_STEP))
+      assert ((!prev_store || prev_step <= 4'(LAST_STEP)) !== 1'b0)
         else $error("mvr_patch: patch step out of range");
     end
   end

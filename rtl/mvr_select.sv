@@ -137,8 +137,11 @@ module mvr_select
   logic       row_last;
   logic       frame_last;
 
-  assign row_last = (pos_x == cfg_width - 8'd1);
-  assign frame_last = row_last && (pos_y == cfg_height - 8'd1);
+  // The position moves once a block, so its end flags may follow it a cycle late.
+  always_ff @(posedge clk) begin
+    row_last <= pos_x == cfg_width - 8'd1;
+    frame_last <= (pos_x == cfg_width - 8'd1) && (pos_y == cfg_height - 8'd1);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_open) begin
@@ -259,15 +262,18 @@ module mvr_select
 
   always_ff @(posedge clk) begin
     if (head_free && (spare_valid || final_valid)) begin
-      if (spare_valid) begin
-        vec_tdata <= spare_data;
-        vec_tlast <= spare_last;
-        vec_tuser <= spare_user;
-      end else begin
-        vec_tdata <= final_word;
-        vec_tlast <= final_last;
-        vec_tuser <= final_user;
-      end
+      vec_tdata <= spare_valid ? spare_data : final_word;
+    end
+  end
+
+  // The stream flags are control outputs, so they leave reset known.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vec_tlast <= 1'b0;
+      vec_tuser <= 1'b0;
+    end else if (head_free && (spare_valid || final_valid)) begin
+      vec_tlast <= spare_valid ? spare_last : final_last;
+      vec_tuser <= spare_valid ? spare_user : final_user;
     end
   end
 

@@ -4,8 +4,8 @@
 // them from both windows once its strips are complete, then reads the
 // dependent candidates, looks up the bilinear winner, loads the patch and
 // releases its oldest strip. The next block's independent reads overlap the
-// refinement, and refill writes take the window port whenever no read burst
-// holds it.
+// refinement. Refill writes take the window port whenever no read holds it,
+// and get one cycle between two candidates while a write waits.
 module mvr_sequencer
   import mvr_pkg::*;
 #(
@@ -213,6 +213,7 @@ module mvr_sequencer
   logic       left_issued;
   logic       loop_hold;
   logic       write_slot;
+  logic       write_turn;
   address_t   left;
 
   assign row_end = (block_x == cfg_width - 8'd1);
@@ -412,10 +413,16 @@ module mvr_sequencer
   // the one path of the recursive loop that may not wait for preparation.
   assign load_left = (state == S_DEP) && !left_issued && dep_valid && cmd_free;
   assign load_ready = cmd_free && ready_valid && (
-                        ((state == S_IND) && strips_ok)
-                     || ((state == S_DEP) && left_issued)
+                        ((state == S_IND) && strips_ok && !write_turn)
+                     || ((state == S_DEP) && left_issued && !write_turn)
                      || (state == S_PATCH));
   assign load = load_left || load_ready;
+
+  // A pending refill write takes one cycle between two candidates, so that a slow source keeps
+  // streaming while a block's reads run. The dependent candidates give writes their turn only
+  // after the left read, which the loop hold-off below keeps clear of writes.
+  assign write_turn = ((state == S_IND) || ((state == S_DEP) && left_issued))
+                   && (prev_wr_req || next_wr_req) && !write_slot;
   assign left = address(dep_vx[VX_W-1:0], dep_vy[VY_W-1:0], 1'b0, slot_bilinear, slot_patch);
 
   always_ff @(posedge clk) begin
@@ -558,29 +565,38 @@ module mvr_sequencer
 
   // recursive loop bound
 
-  // Once the previous block's word is known and every independent read is
-  // out, the left read must be in the command register two cycles later,
-  // with no refill write in between.
-  logic [1:0] loop_age;
+  // The loop opens in the cycle the previous block's refined word is registered, or later, once
+  // the block in the same row has its strips and its independent reads out, and loop_count counts
+  // the cycles since. The left read's data is in the read registers at the macros three cycles
+  // after the read is in the command register, so six cycles, SRAM read included, leave the
+  // command register until count 2. No refill write may be granted from count 1 until then.
+  localparam logic [2:0] LOOP_CYCLES = 3'd6;
+  localparam logic [2:0] READ_LATENCY = 3'd3;
+  localparam logic [2:0] LEFT_LATE = LOOP_CYCLES - READ_LATENCY;
+
+  logic [2:0] loop_count;
+  logic       loop_open;
   logic       left_in_cmd;
 
   assign left_in_cmd = rd_en && !cmd_patch && (cmd_index == LEFT) && (cmd_step == 4'd0);
+  assign loop_open = loop_hold || (loop_count != 3'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !loop_hold) begin
-      loop_age <= '0;
-    end else if (loop_age != 2'd3) begin
-      loop_age <= loop_age + 2'd1;
+    if (!rst_n || left_in_cmd) begin
+      loop_count <= '0;
+    end else if (loop_open && loop_count != 3'd7) begin
+      loop_count <= loop_count + 3'd1;
     end
   end
 
-  // Only a definite violation fires, so an unreset block stays quiet in a
-  // four-state simulation.
+  // Only a definite violation fires, so an unreset block stays quiet in a four-state simulation.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((loop_age == 2'd2 && !left_in_cmd) !== 1'b1)
-        else $error("mvr_sequencer: left candidate read later than two cycles after the loop opened");
-      assert ((loop_age != 2'd0 && (prev_wr_grant || next_wr_grant)) !== 1'b1)
+      assert ((left_in_cmd && loop_count >= LEFT_LATE) !== 1'b1)
+        else $error("mvr_sequencer: left candidate read data registered more than six cycles after the loop opened");
+      assert ((!left_in_cmd && loop_count >= LEFT_LATE) !== 1'b1)
+        else $error("mvr_sequencer: left candidate not read within six cycles of the loop opening");
+      assert ((loop_count != 3'd0 && (prev_wr_grant || next_wr_grant)) !== 1'b1)
         else $error("mvr_sequencer: refill write granted inside the recursive loop");
       assert ((rd_en && (prev_wr_grant || next_wr_grant)) !== 1'b1)
         else $error("mvr_sequencer: write granted during a read");

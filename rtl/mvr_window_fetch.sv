@@ -1,8 +1,10 @@
 // Luma stream into the search window of one reference.
-// Beats are counted into strips and block rows whatever tlast and tuser say. An even row is held
-// and written with the odd row below it as one request, and a one-beat skid register keeps the
-// registered tready at one beat a cycle while requests are granted at once. A strip starts only
-// while a slot is free, and the next block row only after the sequencer releases the row.
+// Accepted beats go into a two-beat input buffer, so the port drives only registers and the counting
+// below works from registered beats. The buffer drops beats before the frame's tuser beat and closes
+// the port after the frame's last beat. Behind it, beats are counted into strips and block rows
+// whatever tlast and tuser say, and an even row is held and written with the odd row below it as one
+// request. A strip starts only while a slot is free, and the next block row only after the sequencer
+// releases the row.
 module mvr_window_fetch (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,23 +39,44 @@ module mvr_window_fetch (
 
   typedef enum logic [1:0] {
     IDLE,
-    SEEK,
     RUN,
     DONE
   } state_t;
 
+  typedef struct packed {
+    logic        user;
+    logic        last;
+    logic [63:0] data;
+  } beat_t;
+
   localparam logic [4:0] SLOTS = 5'd16;
 
+  // input buffer
+  beat_t       entry_q [2];
+  logic [1:0]  count_q;
+  logic        write_q;
+  logic        read_q;
+  logic        open_q;
+  logic        seek_q;
+  logic        accept;
+  logic        store;
+  logic        drop;
+  logic        final_store;
+  logic        final_place;
+  logic        open_next;
+  logic [1:0]  count_next;
+  logic [1:0]  count_kept;
+  logic        ready_stored;
+  logic        ready_idle;
+
+  // counting
   state_t      state_q;
   state_t      state_next;
-  logic        skid_valid_q;
-  logic        skid_last_q;
-  logic        skid_user_q;
-  logic [63:0] skid_data_q;
   logic [5:0]  beat_q;
   logic [7:0]  strip_q;
   logic [4:0]  credit_q;
   logic        fetched_q;
+  logic        first_q;
 
   logic        head_valid;
   logic        head_last;
@@ -66,18 +89,74 @@ module mvr_window_fetch (
   logic        last_row;
   logic        room;
   logic        take;
-  logic        drop;
   logic        row_written;
   logic        row_step;
   logic        fetched_next;
-  logic        skid_next;
   logic        pair_done;
 
-  // head of the stream: the skid beat first
-  assign head_valid = skid_valid_q | (s_tvalid & s_tready);
-  assign head_last = skid_valid_q ? skid_last_q : s_tlast;
-  assign head_user = skid_valid_q ? skid_user_q : s_tuser;
-  assign head_data = skid_valid_q ? skid_data_q : s_tdata;
+  // input buffer
+  // A beat before the tuser beat of an open frame is accepted and dropped.
+  assign accept = s_tvalid & s_tready;
+  assign store = accept & (!seek_q | s_tuser);
+  assign drop = accept & seek_q & !s_tuser;
+
+  // The buffered beats come right after the counted position, so the beat stored now is the
+  // frame's last when the count reaches beat 63 of the last strip of the last row.
+  assign final_place = last_row & last_strip & !fetched_q & (state_q == RUN)
+                     & (((count_q == 2'd0) & (beat_q == 6'd63))
+                      | ((count_q == 2'd1) & (beat_q == 6'd62))
+                      | ((count_q == 2'd2) & (beat_q == 6'd61)));
+  assign final_store = store & final_place;
+
+  assign open_next = frame_open | (open_q & !final_store);
+
+  // The port's beat only picks between results prepared from registers, because it arrives late
+  // in the cycle.
+  assign count_kept = count_q - 2'(take);
+  assign count_next = store ? count_kept + 2'd1 : count_kept;
+  assign ready_stored = (frame_open | (open_q & !final_place)) & (count_kept == 2'd0);
+  assign ready_idle = (frame_open | open_q) & (count_kept != 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_tready <= 1'b0;
+    end else begin
+      s_tready <= store ? ready_stored : ready_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
+      open_q <= 1'b0;
+      seek_q <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      write_q <= write_q ^ store;
+      read_q <= read_q ^ take;
+      open_q <= open_next;
+      if (frame_open) begin
+        seek_q <= 1'b1;
+      end else if (accept & s_tuser) begin
+        seek_q <= 1'b0;
+      end
+    end
+  end
+
+  // While s_tready is high the entry at the write pointer is free, so it may take the port
+  // whether or not a beat moves.
+  always_ff @(posedge clk) begin
+    if (s_tready) begin
+      entry_q[write_q] <= '{user: s_tuser, last: s_tlast, data: s_tdata};
+    end
+  end
+
+  assign head_valid = count_q != 2'd0;
+  assign head_last = entry_q[read_q].last;
+  assign head_user = entry_q[read_q].user;
+  assign head_data = entry_q[read_q].data;
 
   // position checks
   assign strip_start = beat_q == 6'd0;
@@ -88,9 +167,7 @@ module mvr_window_fetch (
   // The even register frees in the cycle its request is granted.
   assign pair_free = !wr_req | wr_grant;
   assign room = !fetched_q & (beat_q[0] | pair_free) & (!strip_start | credit_q != 5'd0);
-
-  assign take = head_valid & room & ((state_q == RUN) | ((state_q == SEEK) & head_user));
-  assign drop = head_valid & (state_q == SEEK) & !head_user;
+  assign take = head_valid & room & (state_q == RUN);
 
   // row and frame ends
   assign row_written = fetched_q & !wr_req;
@@ -100,44 +177,15 @@ module mvr_window_fetch (
   always_comb begin
     state_next = state_q;
     if (frame_open) begin
-      state_next = SEEK;
-    end else if ((state_q == SEEK) & take) begin
       state_next = RUN;
     end else if ((state_q == RUN) & row_written & last_row) begin
       state_next = DONE;
     end
   end
 
-  // ready once the skid is empty, while the row still has beats to take
-  assign skid_next = head_valid & !take & !drop;
   assign fetched_next = frame_open ? 1'b0
                       : row_step ? 1'b0
                       : fetched_q | (take & strip_end & last_strip);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_tready <= 1'b0;
-    end else begin
-      s_tready <= (state_next != IDLE) & !fetched_next & !skid_next;
-    end
-  end
-
-  // skid register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid_q <= 1'b0;
-    end else begin
-      skid_valid_q <= skid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!skid_valid_q) begin
-      skid_data_q <= s_tdata;
-      skid_last_q <= s_tlast;
-      skid_user_q <= s_tuser;
-    end
-  end
 
   // frame, row and strip counters
   always_ff @(posedge clk) begin
@@ -149,9 +197,15 @@ module mvr_window_fetch (
       credit_q <= SLOTS;
       strips_done <= '0;
       fetched_q <= 1'b0;
+      first_q <= 1'b0;
     end else begin
       state_q <= state_next;
       fetched_q <= fetched_next;
+      if (frame_open) begin
+        first_q <= 1'b1;
+      end else if (take) begin
+        first_q <= 1'b0;
+      end
       if (frame_open | row_step) begin
         beat_q <= '0;
         strip_q <= '0;
@@ -203,7 +257,7 @@ module mvr_window_fetch (
       err_drop <= 1'b0;
     end else begin
       err_tlast <= take & (head_last != strip_end);
-      err_tuser <= take & head_user & (state_q == RUN);
+      err_tuser <= take & head_user & !first_q;
       err_drop <= drop;
     end
   end
@@ -211,14 +265,16 @@ module mvr_window_fetch (
   // sequencer handshakes
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!frame_open || state_q == IDLE || state_q == DONE)
+      assert ((!frame_open || ((state_q == IDLE || state_q == DONE) && count_q == 2'd0)) !== 1'b0)
         else $error("frame opened while a frame is fetched");
-      assert (!row_release || state_q != RUN || row_written)
+      assert ((!row_release || state_q != RUN || row_written) !== 1'b0)
         else $error("row released before it was written");
-      assert (!strip_release || credit_q < SLOTS || (take & strip_start))
+      assert ((!strip_release || credit_q < SLOTS || (take & strip_start)) !== 1'b0)
         else $error("strip released with every slot free");
-      assert (!wr_grant || wr_req)
+      assert ((!wr_grant || wr_req) !== 1'b0)
         else $error("write granted without a request");
+      assert ((!(s_tready && count_q == 2'd2)) !== 1'b0)
+        else $error("input buffer full while the port is ready");
     end
   end
 

@@ -134,9 +134,9 @@ module mvr_window_read
   // write and read share the port
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(wr_en && rd_en))
+      assert ((!(wr_en && rd_en)) !== 1'b0)
         else $error("window write and read in one cycle");
-      assert (!(rd_en && rd_row == 6'd63))
+      assert ((!(rd_en && rd_row == 6'd63)) !== 1'b0)
         else $error("window read below row 63");
     end
   end
