@@ -428,6 +428,15 @@ from its first strip beat accepted to its last vector sent, 256 cycles a
 vector, the row-start preload included. The testbench measures this as
 ``cycles_per_vector``.
 
+A slower luma source holds the same rate inside a row, 256 cycles a vector
+from the row's first vector to its last, as long as each luma source offers
+at least 64 beats in every window of 256 cycles, or at least 72 beats per 256
+cycles on average, and the field and vector streams keep up. The order of
+the two luma streams is free within that: one may run a strip ahead of the
+other, or they may alternate beats. A source that offers exactly 64 beats per
+256 cycles at random times averages slightly more than 256 cycles a vector,
+because the window can bank at most one strip ahead.
+
 Registers
 ---------
 
@@ -435,7 +444,10 @@ The APB register bank is 32 bits wide at word addresses. Every transfer has
 exactly one wait state: ``pready`` is high in the second cycle of the access
 phase, with ``prdata`` and ``pslverr``. An access to an address not in the
 table, a write to a read-only register, or a write with a value out of range
-completes with ``pslverr`` high, reads 0, and changes nothing.
+completes with ``pslverr`` high, reads 0, and changes nothing. Bits outside a
+register's fields are ignored on a write and read as 0, so only a field value
+outside its stated range makes a write out of range. A write to COMMIT with
+bit 0 low completes normally and does nothing.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +495,7 @@ completes with ``pslverr`` high, reads 0, and changes nothing.
    * - 0x01C
      - STATUS
      - RO
-     - set 0 (toggles each time the block takes a set), busy 1 (a frame is open)
+     - set 0 (toggles each time the block takes a set), busy 1 (high from the opening of the input streams until the frame's last vector word is formed)
      - 0
    * - 0x020
      - ERROR
@@ -493,7 +505,7 @@ completes with ``pslverr`` high, reads 0, and changes nothing.
    * - 0x024
      - IRQ_STATUS
      - RW1C
-     - frame done 0, set taken 1, error 2
+     - frame done 0, set taken 1, error 2 (set by every ERROR event, also one whose ERROR bit is already set)
      - 0
    * - 0x028
      - IRQ_ENABLE
@@ -560,7 +572,7 @@ and ``pready`` is low from the assertion of ``presetn``.
      - the frame in progress is abandoned; the set in use returns to the reset values of the registers; FRAMES and STATUS.set clear; a commit pending on the ``pclk`` side is taken whole at the first boundary after the release; the ``pclk`` registers are unchanged
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
-     - the registers return to their reset values; a pending commit is either taken whole by the ``clk`` side or dropped; the frame in progress and the set in use are unchanged; a status transfer under way is either delivered after the release or repeated
+     - the registers return to their reset values; a pending commit is either taken whole by the ``clk`` side or dropped; the frame in progress and the set in use are unchanged; a status transfer under way is either delivered after the release or repeated; STATUS and FRAMES read 0 after the release and show the ``clk`` side's values again within 8 ``pclk`` cycles plus 4 ``clk`` cycles
    * - both
      - the longer of the two
      - as after power-up
