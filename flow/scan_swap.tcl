@@ -1,0 +1,71 @@
+# Scan flop swap, after the floorplan
+#
+# Each plain flop becomes the scan flop of the same strength and threshold,
+# with SE on scan_en and SI on its own output until the chains are stitched.
+# The asynchronously cleared flops (port handshakes and reset synchronizers)
+# have no scan twin in the kit, so each gets a scan mux (an AO22 on scan_en
+# and its complement) in front of D. scan_en holds their clears off in shift.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_en [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+set kept {}
+set cleared {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> strength flavour]} {
+    set scan_master [$db findMaster SDFHx${strength}_ASAP7_75t_${flavour}]
+  } elseif {[regexp {^DFFLQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> strength flavour]} {
+    set scan_master [$db findMaster SDFLx${strength}_ASAP7_75t_${flavour}]
+  } elseif {[regexp {^DFFASRHQNx1_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    lappend cleared $inst
+    continue
+  } else {
+    if {[regexp {^(DFF|DHL|DLL)} $master]} { lappend kept "[$inst getName] ($master)" }
+    continue
+  }
+
+  set name [$inst getName]
+  set scan_flop [odb::dbInst_create $block $scan_master "${name}_scan"]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_qn"]
+    [$scan_flop findITerm QN] connect $output
+  }
+  odb::dbInst_destroy $inst
+  $scan_flop rename $name
+  [$scan_flop findITerm SE] connect $scan_en
+  [$scan_flop findITerm SI] connect $output
+  incr swapped
+}
+
+# Scan muxes for the cleared flops: D = scan_en ? SI : D, with SI on the
+# flop's own output until the chains are stitched
+if {[llength $cleared]} {
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] scan_en_inverter]
+  set scan_en_n [odb::dbNet_create $block scan_en_n]
+  [$inverter findITerm A] connect $scan_en
+  [$inverter findITerm Y] connect $scan_en_n
+}
+set mux_master [$db findMaster AO22x1_ASAP7_75t_R]
+foreach inst $cleared {
+  set name [$inst getName]
+  set mux [odb::dbInst_create $block $mux_master "${name}_scan_mux"]
+  set data [odb::dbNet_create $block "${name}_scan_d"]
+  [$mux findITerm A1] connect [[$inst findITerm D] getNet]
+  [$mux findITerm A2] connect $scan_en_n
+  [$mux findITerm B1] connect [[$inst findITerm QN] getNet]
+  [$mux findITerm B2] connect $scan_en
+  [$inst findITerm D] disconnect
+  [$inst findITerm D] connect $data
+  [$mux findITerm Y] connect $data
+}
+
+puts "Scan swap: $swapped flops swapped, [llength $cleared] cleared flops given a scan mux, [llength $kept] kept off the chains"
+foreach entry $kept { puts "  kept $entry" }
