@@ -28,6 +28,11 @@ SYNTHESIZE = env PLATFORM_DIR=$(ASAP7_DIR) SYNTH_TOP=mvr SYNTH_OUT=$(SYNTH_DIR) 
 LAYOUT_EXE = $(LAYPNR)
 LAYOUT_RUN = $(LAYPNR) -exit
 
+# The tree builder trades skew for slack unless -max_skew bounds it. The
+# bound keeps a reserve for routing under the 80 ps main-domain limit.
+LAYOUT_VARS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 60 \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}'
+
 # Simulation, four-state, for the testbench and netlist runs
 SIMULATE = $(POPPY) sim
 
