@@ -1,0 +1,125 @@
+# Barite-MVR build: simulation, synthesis, layout, hand-off views and sign-off
+
+BUILD ?= build
+CONFIG := signoff/mvr.toml
+SIGNOFF ?= signoff
+JOBS ?= 4
+CHECKS_DIR ?= $(abspath $(BUILD))/checks
+export TMPDIR ?= /tmp
+
+.PHONY: all ci signoff signoff-ci early checks selftests pending clean
+.PHONY: check-cells check-cells-selftest check-skew check-skew-selftest
+.PHONY: check-floorplan check-floorplan-routed check-floorplan-selftest
+
+all: place
+
+# tool commands and flow stages
+include tools/tools.mk
+include flow/flow.mk
+
+FINAL_DEF ?= $(MVR_BUILD)/final/mvr.def
+FINAL_NETLIST ?= $(MVR_BUILD)/final/mvr.v
+
+# CI on every landing
+# Sign-off of the sources, the flow through global placement with its gate
+# and the equivalence job, the early sign-off on the placed DEF, and the
+# floorplan check. Mutants run since the bench passes, and coverage since
+# the RTL freeze.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+ci: signoff-ci ci-flow early check-floorplan selftests
+
+signoff-ci:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Whole sign-off from a clean checkout, outside CI
+# The flow's final stage rebuilds everything it depends on. The own checks
+# run whatever the sign-off run says, and their misses go to pending.
+signoff: $(FINAL_DEF) views
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full; status=$$?; \
+	  $(MAKE) --no-print-directory pending; exit $$status
+
+# Floorplan and scan targets
+FLOORPLAN_DEF ?= $(MVR_BUILD)/mvr_floorplan.def
+FLOORPLAN_SCRIPT = python3 scripts/check_floorplan.py --config flow/config.mk --lef-dir $(ASAP7_DIR)/lef \
+  --start $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS)
+
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_SCRIPT) --placed $(PLACED_DEF)
+
+check-floorplan-routed: $(FINAL_DEF)
+	$(FLOORPLAN_SCRIPT) --placed $(FINAL_DEF) --stage routed
+
+# The case puts a cell inside the PLL keep-out.
+check-floorplan-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/check_floorplan.py --config flow/config.mk --lef-dir $(ASAP7_DIR)/lef \
+	  --start tests/cases/floorplan_keepout.def --placed tests/cases/floorplan_keepout.def \
+	  > $(CHECKS_DIR)/floorplan_case.log 2>&1; then \
+	  echo "floorplan check passed a design with a cell in the keep-out"; exit 1; \
+	else grep 'FAIL keep-out start cells' $(CHECKS_DIR)/floorplan_case.log; fi
+
+# SLVT share of the routed cells
+check-cells: $(FINAL_DEF)
+	python3 scripts/cell_share.py $(FINAL_DEF)
+
+check-cells-selftest:
+	@if python3 scripts/cell_share.py tests/cases/slvt_heavy.def; then \
+	  echo "SLVT share check passed a design with 60% SLVT"; exit 1; fi
+
+# Main-domain skew and insertion delay at every corner, on the routed DEF
+# with the flow's parasitics
+FINAL_SPEF ?= $(MVR_RESULTS)/6_final.spef
+SKEW_CORNERS = SS TT FF
+SKEW_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+skew_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) $(SRAM_LIBS)
+SKEW_RUN = env SKEW_LEFS='$(SKEW_LEFS)' SKEW_CLOCK=clk SKEW_LIMIT_PS=80 \
+  openroad -no_init -exit scripts/clock_skew.tcl
+
+check-skew: $(addprefix check-skew-,$(SKEW_CORNERS))
+
+check-skew-%: $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	@SKEW_CORNER=$* SKEW_LIBS='$(call skew_libs,$*)' SKEW_DEF=$(FINAL_DEF) SKEW_SPEF=$(FINAL_SPEF) \
+	  SKEW_SDC=constraints/mvr_func.sdc $(SKEW_RUN) > $(CHECKS_DIR)/skew_$*.log 2>&1; \
+	  grep -E '^(clock|insertion|CLOCK SKEW)' $(CHECKS_DIR)/skew_$*.log || tail -5 $(CHECKS_DIR)/skew_$*.log; \
+	  grep -q '^CLOCK SKEW PASS' $(CHECKS_DIR)/skew_$*.log
+
+# The case has one flop behind sixteen buffers.
+check-skew-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@env SKEW_CORNER=SS SKEW_LIBS='$(call skew_libs,SS)' SKEW_NETLIST=tests/cases/skew_unbalanced.v \
+	  SKEW_SDC=tests/cases/skew_unbalanced.sdc $(SKEW_RUN) > $(CHECKS_DIR)/skew_case.log 2>&1; \
+	  grep '^CLOCK SKEW FAIL' $(CHECKS_DIR)/skew_case.log || { echo "skew check passed an unbalanced tree"; exit 1; }
+
+# Own checks of the first full pass, and the bad inputs that each must fail
+checks: check-reset check-reset-netlist check-scan check-cells check-skew check-floorplan-routed
+
+selftests: check-floorplan-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest
+
+# Rows for signoff/pending, one for each own check that fails, keyed by the
+# check's name and carrying its figure
+OWN_CHECKS = reset:four_state_reset reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed
+
+pending:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/pending
+	@for pair in $(OWN_CHECKS); do \
+	  check=$${pair%%:*}; key=$${pair#*:}; \
+	  if $(MAKE) --no-print-directory -j3 check-$$check > $(CHECKS_DIR)/$$check.out 2>&1; then \
+	    echo "pass $$key"; \
+	  else \
+	    echo "fail $$key"; \
+	    summary=$$(grep -E '(CHECK|SHARE|SKEW) FAIL|^FAIL' $(CHECKS_DIR)/$$check.out | head -3 | \
+	      sed -E 's/^ERROR: [^ ]+ //; s/^(RESET CHECK|SCAN CHECK|SLVT SHARE|CLOCK SKEW) FAIL:? //; s/^FAIL //' | paste -sd ';' -); \
+	    printf '%-20s %s\n' "$$key" "$${summary:-did not run, see $(CHECKS_DIR)/$$check.out}" >> $(CHECKS_DIR)/pending; \
+	  fi; \
+	done
+	@test ! -s $(CHECKS_DIR)/pending || { echo "rows for signoff/pending in $(CHECKS_DIR)/pending:"; cat $(CHECKS_DIR)/pending; }
+
+clean:
+	rm -rf $(BUILD)/mvr $(BUILD)/signoff $(BUILD)/checks

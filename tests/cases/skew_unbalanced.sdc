@@ -1,0 +1,4 @@
+# Clock of the skew check's case, in ps
+create_clock -name clk -period 841.7 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports q]
