@@ -42,3 +42,10 @@ include $(TOOLS_DIR)/checks.mk
 TOOLS_EMPTY :=
 TOOLS_SPACE := $(TOOLS_EMPTY) $(TOOLS_EMPTY)
 TOOLS_COMMA := ,
+
+# The four tools above must be on PATH
+.PHONY: check-tools
+check-tools:
+	@for command in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$command >/dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
