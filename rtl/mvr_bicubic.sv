@@ -189,7 +189,6 @@ module mvr_bicubic
 
   logic [PASS_BITS-1:0]   row_pass;
   logic [1:0]             row_group;
-  logic                   row_half;
   logic [2:0]             next_x_sum;
   logic [2:0]             prev_x_sum;
   logic [PERIOD_BITS-1:0] row_in_pass;
@@ -197,13 +196,12 @@ module mvr_bicubic
   assign row_pass = row_count[6:PERIOD_BITS];
   assign row_in_pass = row_count[PERIOD_BITS-1:0];
   assign row_group = 2'(row_pass >> (HALVES - 1));
-  assign row_half = HALVES == 2 && row_pass[0];
   assign next_x_sum = 3'(low_next_x) + 3'(row_group);
   assign prev_x_sum = 3'(low_prev_x) + 3'(2'd3 - row_group);
 
   logic       h1_valid;
   logic [3:0] h1_row;
-  logic [2:0] h1_column [2];
+  logic       h1_shift [2];
   logic [1:0] h1_phase [2];
 
   always_ff @(posedge gclk) begin
@@ -216,15 +214,18 @@ module mvr_bicubic
 
   always_ff @(posedge gclk) begin
     h1_row <= row_in_pass[3:0];
-    h1_column[PREV] <= 3'(row_half ? SAMPLES : 0) + 3'(prev_x_sum[2]);
-    h1_column[NEXT] <= 3'(row_half ? SAMPLES : 0) + 3'(next_x_sum[2]);
+    h1_shift[PREV] <= prev_x_sum[2];
+    h1_shift[NEXT] <= next_x_sum[2];
     h1_phase[PREV] <= prev_x_sum[1:0];
     h1_phase[NEXT] <= next_x_sum[1:0];
   end
 
   // stage 1: patch row and its columns
 
+  // h1_row runs past the last patch row between passes, where h1_valid is low. Those reads
+  // return zero, so that no read of the patch is left undefined.
   logic [95:0] patch_rows [2][ROWS];
+  logic [95:0] row_data [2];
   logic [7:0]  row_pixels [2][12];
 
   always_comb begin
@@ -233,8 +234,9 @@ module mvr_bicubic
       patch_rows[NEXT][row] = patch_next[96 * row +: 96];
     end
     for (int frame = 0; frame < 2; frame++) begin
+      row_data[frame] = (h1_row < 4'(ROWS)) ? patch_rows[frame][h1_row] : '0;
       for (int column = 0; column < 12; column++) begin
-        row_pixels[frame][column] = patch_rows[frame][h1_row][8 * column +: 8];
+        row_pixels[frame][column] = row_data[frame][8 * column +: 8];
       end
     end
   end
@@ -260,8 +262,34 @@ module mvr_bicubic
         h2_phase[frame][i] <= decode_phase(h1_phase[frame]);
         h2_reversed[frame][i] <= h1_phase[frame] == 2'd3;
       end
-      for (int k = 0; k < SPAN; k++) begin
-        h2_taps[frame][k] <= row_pixels[frame][4'(h1_column[frame]) + 4'(k)];
+    end
+  end
+
+  // taps of the pass, one column on where the phase sum carries
+  if (HALVES == 1) begin : g_whole_taps
+    always_ff @(posedge gclk) begin
+      for (int frame = 0; frame < 2; frame++) begin
+        for (int k = 0; k < SPAN; k++) begin
+          h2_taps[frame][k] <= row_pixels[frame][4'(h1_shift[frame]) + 4'(k)];
+        end
+      end
+    end
+  end else begin : g_half_taps
+    logic h1_half;
+
+    always_ff @(posedge gclk) begin
+      h1_half <= row_pass[0];
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int frame = 0; frame < 2; frame++) begin
+        for (int k = 0; k < SPAN; k++) begin
+          if (h1_half) begin
+            h2_taps[frame][k] <= row_pixels[frame][4'(SAMPLES) + 4'(h1_shift[frame]) + 4'(k)];
+          end else begin
+            h2_taps[frame][k] <= row_pixels[frame][4'(h1_shift[frame]) + 4'(k)];
+          end
+        end
       end
     end
   end
@@ -339,13 +367,19 @@ module mvr_bicubic
   phase_t     v2_phase [2][SAMPLES];
   logic [7:0] v2_taps [2][4][SAMPLES];
 
+  // A row index is at most 11 by its sum, but the register holding it has four bits, so the
+  // read is guarded to give every index a defined value.
   always_ff @(posedge gclk) begin
     for (int frame = 0; frame < 2; frame++) begin
       for (int i = 0; i < SAMPLES; i++) begin
         v2_phase[frame][i] <= decode_phase(v1_phase[frame]);
       end
       for (int k = 0; k < 4; k++) begin
-        v2_taps[frame][k] <= filtered[frame][v1_row[frame][k]];
+        if (v1_row[frame][k] < 4'(ROWS)) begin
+          v2_taps[frame][k] <= filtered[frame][v1_row[frame][k]];
+        end else begin
+          v2_taps[frame][k] <= '{default: '0};
+        end
       end
     end
   end

@@ -63,6 +63,11 @@ module mvr_select
   logic [SCORE_W-1:0] best_score;
   logic [4:0]         best_index;
   logic               score_wins;
+  logic [PEN_W-1:0]   penalties [NCAND];
+
+  for (genvar i = 0; i < NCAND; i++) begin : g_penalties
+    assign penalties[i] = pen_table[i*PEN_W +: PEN_W];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,10 +79,11 @@ module mvr_select
     end
   end
 
+  // The penalty is read in every cycle, so the read is guarded for any value of sad_index.
   always_ff @(posedge clk) begin
     score_in_index <= sad_index;
     score_in_sad <= sad_value;
-    score_in_pen <= pen_table[sad_index*PEN_W +: PEN_W];
+    score_in_pen <= (sad_index < 5'(NCAND)) ? penalties[sad_index] : '0;
     score_index <= score_in_index;
     score <= SCORE_W'(score_in_sad) + SCORE_W'(score_in_pen);
   end

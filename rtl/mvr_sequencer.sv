@@ -389,10 +389,12 @@ module mvr_sequencer
     end
   end
 
+  // Indexes stay below 24 by the schedule. The reads are guarded all the same, so that
+  // every index of five bits reads a defined value.
   always_ff @(posedge clk) begin
     if (lookup || (fill && (!source_valid || advance))) begin
-      source_vx <= table_vx[table_index];
-      source_vy <= table_vy[table_index];
+      source_vx <= (table_index < 5'(NCAND)) ? table_vx[table_index] : '0;
+      source_vy <= (table_index < 5'(NCAND)) ? table_vy[table_index] : '0;
       source_patch <= lookup;
       source_index <= table_index;
     end
@@ -519,8 +521,8 @@ module mvr_sequencer
       winner_index <= bl_index;
     end
     if (lookup) begin
-      win_vx <= table_vx[lookup_index];
-      win_vy <= table_vy[lookup_index];
+      win_vx <= (lookup_index < 5'(NCAND)) ? table_vx[lookup_index] : '0;
+      win_vy <= (lookup_index < 5'(NCAND)) ? table_vy[lookup_index] : '0;
       release_row <= row_end;
     end
   end
