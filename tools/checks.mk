@@ -7,10 +7,9 @@ CHECK_THREADS ?= 4
 # folder, so the job runs in the real folder with its inputs one level down.
 # Scan is compared in functional mode: scan_en is held at 0 and scan_out,
 # which the layout adds, leaves both designs.
-# The RTL reads some arrays with indexes that can pass their end, which the
-# reference writes as x and the netlist as any value, so an x of the
-# reference is taken as any value (golden_x: dont_care). ref.findings lists
-# those reads.
+# Every array read of the RTL stays in range, so the reference holds no x
+# that the netlist could fill in, and an x stays a value of its own
+# (golden_x: free). With reads past the end the job did not finish.
 EQUIV_DIR ?= $(abspath $(realpath $(dir $(EQUIV_NETLIST))))/equiv
 EQUIV_BUDGET_S ?= 1800
 
@@ -32,7 +31,7 @@ equiv: $(EQUIV_NETLIST)
 	  "verilog_design2_top: 'mvr'" \
 	  "liberty_files: [$(subst $(TOOLS_SPACE),$(TOOLS_COMMA)$(TOOLS_SPACE),$(strip $(ASAP7_SS_LIBS) $(SRAM_LIBS)))]" \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk', 'pclk']" \
 	  "control_rule: off" \
