@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all ci signoff signoff-ci early checks selftests pending clean
 .PHONY: check-cells check-cells-selftest check-skew check-skew-selftest
-.PHONY: check-floorplan check-floorplan-routed check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-routed check-floorplan-selftest check-floorplan-wire-selftest
 
 all: place
 
@@ -62,6 +62,15 @@ check-floorplan-selftest:
 	  echo "floorplan check passed a design with a cell in the keep-out"; exit 1; \
 	else grep 'FAIL keep-out start cells' $(CHECKS_DIR)/floorplan_case.log; fi
 
+# The case routes one wire across the keep-out.
+check-floorplan-wire-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/check_floorplan.py --config flow/config.mk --lef-dir $(ASAP7_DIR)/lef --stage routed \
+	  --start tests/cases/floorplan_wire.def --placed tests/cases/floorplan_wire.def \
+	  > $(CHECKS_DIR)/floorplan_wire_case.log 2>&1; then \
+	  echo "floorplan check passed a design with a wire in the keep-out"; exit 1; \
+	else grep 'FAIL keep-out wires' $(CHECKS_DIR)/floorplan_wire_case.log; fi
+
 # SLVT share of the routed cells
 check-cells: $(FINAL_DEF)
 	python3 scripts/cell_share.py $(FINAL_DEF)
@@ -99,7 +108,7 @@ check-skew-selftest:
 # Own checks of the first full pass, and the bad inputs that each must fail
 checks: check-reset check-reset-netlist check-scan check-cells check-skew check-floorplan-routed
 
-selftests: check-floorplan-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest
+selftests: check-floorplan-selftest check-floorplan-wire-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest
 
 # Rows for signoff/pending, one for each own check that fails, keyed by the
 # check's name and carrying its figure

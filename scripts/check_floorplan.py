@@ -207,6 +207,38 @@ def check_layout(report, design, sizes, settings, label, low, high):
     return width, height, keepout, core, macros
 
 
+def signal_wires(path):
+    """(net, layer, box) of every routed segment in the NETS section."""
+    with open(path) as text:
+        content = text.read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", content).group(1))
+    wires = []
+    net = None
+    for line in section(content, "NETS").splitlines():
+        start = re.match(r"\s*-\s+(\S+)", line)
+        if start:
+            net = start.group(1).replace("\\", "")
+        segment = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*(?:\(\s*(\S+)\s+(\S+)[^)]*\))?", line)
+        if not segment:
+            continue
+        layer, x1, y1, x2, y2 = segment.groups()
+        x1 = int(x1) / units
+        y1 = int(y1) / units
+        x2 = x1 if x2 in (None, "*") else int(x2) / units
+        y2 = y1 if y2 in (None, "*") else int(y2) / units
+        wires.append((net, layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+    return wires
+
+
+def check_wires(report, path, keepout):
+    """No signal wire enters the keep-out, where the PLL sits."""
+    inside = []
+    for net, layer, box in signal_wires(path):
+        if box[2] > keepout[0] + EDGE_DEPTH and box[3] > keepout[1] + EDGE_DEPTH:
+            inside.append(f"{net} {layer}")
+    report.result(not inside, "keep-out wires", f"{len(inside)} signal wire segments in the keep-out {inside[:3]}")
+
+
 def check_macros(report, macros, core, settings):
     report.result(len(macros) == 12, "macro count", f"{len(macros)} SRAMs")
     bad = [(name, orient) for name, _, (_, _, orient, _), _ in macros if orient not in ORIENTATIONS]
@@ -340,6 +372,8 @@ def main():
     check_bumps(report, placed, width, height, keepout, settings)
     check_layers(report, placed, settings)
     check_chains(report, placed, args.chains, settings)
+    if args.stage == "routed":
+        check_wires(report, args.placed, keepout)
     print("FLOORPLAN CHECK FAIL" if report.failed else "FLOORPLAN CHECK PASS")
     return 1 if report.failed else 0
 
