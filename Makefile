@@ -105,6 +105,14 @@ check-skew-selftest:
 	  SKEW_SDC=tests/cases/skew_unbalanced.sdc $(SKEW_RUN) > $(CHECKS_DIR)/skew_case.log 2>&1; \
 	  grep '^CLOCK SKEW FAIL' $(CHECKS_DIR)/skew_case.log || { echo "skew check passed an unbalanced tree"; exit 1; }
 
+# Picture for the README and runs/: cells by unit on the routed DEF
+UNIT_MAP_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: layout-picture
+layout-picture: $(FINAL_DEF)
+	python3 scripts/unit_map.py $(FINAL_DEF) runs/layout.png --lef $(UNIT_MAP_LEFS)
+
 # Own checks of the first full pass, and the bad inputs that each must fail
 checks: check-reset check-reset-netlist check-scan check-cells check-skew check-floorplan-routed
 
