@@ -81,9 +81,9 @@ set main_scan_in [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]}
 set main_scan_out [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
 set_input_delay {*}$main -max 0 [get_ports scan_en]
 set_input_delay {*}$main -min 0 [get_ports scan_en]
-set_input_delay {*}$main -max 420 $main_scan_in
+set_input_delay {*}$main -max 420.85 $main_scan_in
 set_input_delay {*}$main -min 0 $main_scan_in
-set_output_delay {*}$main -max 420 $main_scan_out
+set_output_delay {*}$main -max 420.85 $main_scan_out
 set_output_delay {*}$main -min 0 $main_scan_out
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]

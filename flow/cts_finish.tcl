@@ -1,8 +1,9 @@
-# After the clock tree: SRAM clocks back on the register tree, port budgets
-# against the built tree, then timing repair
+# After the clock tree: SRAM clocks, port budgets, timing repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins back on their nets
 foreach entry $::mvr_sram_clocks {
   lassign $entry inst_name net_name
   [[$block findInst $inst_name] findITerm clk] connect [$block findNet $net_name]

@@ -1,9 +1,4 @@
-# Placed views and the gate on the placed design
-#
-# Writes the floorplan and placed DEF, the placed netlist and a timing
-# report, and a gate file whose first line is PASS or FAIL: unconstrained
-# endpoints, constraints that match nothing, illegal macros and unconnected
-# supplies fail it.
+# Placed views, and the gate on the placed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set out $::env(MVR_EXPORT_DIR)
@@ -97,6 +92,7 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} { lappend failures "grid $net: $message" }
 }
 
+# The gate's first line is PASS or FAIL, and each failure follows
 set gate [open $out/place_gate.txt w]
 puts $gate [expr {[llength $failures] ? "FAIL" : "PASS"}]
 foreach failure $failures { puts $gate "  $failure" }

@@ -1,4 +1,4 @@
-# Layout flow from synthesis through global placement, and on to the clock tree
+# Layout flow from synthesis to the GDS and the hand-off views
 #
 # Each stage keeps its database in $(MVR_BUILD)/results. A stage runs again
 # only when the content of its inputs changes: a stamp holds the hash of its
@@ -31,7 +31,7 @@ define mvr_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route final views pictures ci-flow mvr-force
+.PHONY: synth floorplan place cts route final views pictures ir-maps ci-flow mvr-force
 mvr-force:
 
 # Synthesis
@@ -75,7 +75,7 @@ $(MVR_RESULTS)/3_place.odb: $(MVR_HASH)/place.sha
 
 # Placed views: DEF for the early sign-off and the floorplan check, netlist
 # for the equivalence job, and the gate on constraints, macros and supplies
-$(MVR_BUILD)/mvr_placed.def: $(MVR_RESULTS)/3_place.odb flow/export.tcl
+$(MVR_BUILD)/mvr_placed.def: $(MVR_RESULTS)/3_place.odb flow/export.tcl $(wildcard constraints/*.sdc)
 	rm -f $@ $(MVR_BUILD)/place_gate.txt
 	$(ORFS) run RUN_SCRIPT=$(MVR_FLOW)/export.tcl RUN_LOG_NAME_STEM=2_export MVR_EXPORT_STAGE=floorplan MVR_EXPORT_DIR=$(abspath $(MVR_BUILD))
 	$(ORFS) run RUN_SCRIPT=$(MVR_FLOW)/export.tcl RUN_LOG_NAME_STEM=3_export MVR_EXPORT_STAGE=place MVR_EXPORT_DIR=$(abspath $(MVR_BUILD))
@@ -147,6 +147,16 @@ $(MVR_BUILD)/pictures/routed.png: $(MVR_BUILD)/final/mvr.def flow/picture.py
 	MVR_PICTURE_LAYOUT=$(MVR_BUILD)/final/mvr.def MVR_PICTURE_PNG=$(abspath $@) $(PICTURE) 2>/dev/null
 
 pictures: $(MVR_BUILD)/pictures/placed.png $(MVR_BUILD)/pictures/routed.png
+
+# Static drop of each rail from a sign-off run of the routed DEF; the supply
+# is the slow corner's
+IR_RUN ?= $(BUILD)/signoff/full
+IR_DIE = $(shell awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(IR_RUN)/layout/final.def)
+
+ir-maps:
+	mkdir -p $(MVR_BUILD)/pictures
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv $(MVR_BUILD)/pictures/ir_VDD.png --die $(IR_DIE) --supply 0.63
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv $(MVR_BUILD)/pictures/ir_VSS.png --die $(IR_DIE) --supply 0.63 --ground
 
 # CI: the flow through global placement, its gate, and the equivalence job
 ci-flow: $(PLACED_DEF)

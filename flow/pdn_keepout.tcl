@@ -75,4 +75,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The PLL lies under the keep-out, so no signal may cross it either: every
+# routing layer gets an obstruction there. They come after the grid, which
+# would otherwise lose the rails along the keep-out's edge.
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer $kx1 $ky1 $kx2 $ky2
+}
+
 puts "Keep-out: $removed grid shapes removed, $trimmed straps cut short, $pins_trimmed supply pins cut short"

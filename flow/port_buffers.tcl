@@ -1,10 +1,9 @@
 # Port buffers after the last repair
-#
-# Repair may take a port's buffer away when it rebuilds the logic behind the
-# port (prev_tuser lost its own so), and every switching port must meet a
-# buffer. Each input whose net reaches anything else gets a buffer back,
-# placed and routed incrementally. Outputs are only reported.
 
+# Repair may take a port's buffer away when it rebuilds the logic behind the
+# port (prev_tuser lost its own so), yet every switching port must meet a
+# buffer. Each input whose net reaches anything else gets one back, placed
+# and routed incrementally. Outputs are only reported.
 set block [ord::get_db_block]
 set added {}
 set bare_outputs {}

@@ -1,11 +1,4 @@
 # Scan chains stitched by location, after the first global placement
-#
-# 16 chains on clk and one on pclk, balanced within two flops. The clk flops
-# are cut into 16 columns of equal count, and each chain runs up the west half
-# of its column and back down the east half, so both ends lie near the south
-# edge where the scan ports are. A synchronizer's first stage is chained with
-# its second stage right behind it, so no chain ends on a first stage and the
-# first stage still feeds only the second.
 
 set block [ord::get_db_block]
 set chain_count $::env(MVR_SCAN_CHAINS)
@@ -119,6 +112,8 @@ foreach inst [$block getInsts] {
 
 # Synchronizer first stages: a flop whose data comes from a flop of the other
 # clock and whose output feeds the data pin of one flop alone, its follower.
+# Each is chained with its follower right behind it, so that no chain ends on
+# a first stage and the first stage still feeds only the second.
 set follower [dict create]
 set followed [dict create]
 dict for {inst port} $domain {
@@ -232,6 +227,10 @@ proc ::mvr_stitch {block index flops} {
   }
 }
 
+# Chains
+# The clk flops are cut into columns of equal count, and each chain runs up
+# the west half of its column and back down the east half, so both ends lie
+# near the south edge where the scan ports are. The pclk flops form one chain.
 set main {}
 set apb {}
 dict for {inst port} $domain {

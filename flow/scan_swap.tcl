@@ -1,15 +1,12 @@
 # Scan flop swap, after the floorplan
-#
-# Each plain flop becomes the scan flop of the same strength and threshold,
-# with SE on scan_en and SI on its own output until the chains are stitched.
-# The asynchronously cleared flops (port handshakes and reset synchronizers)
-# have no scan twin in the kit, so each gets a scan mux (an AO22 on scan_en
-# and its complement) in front of D. scan_en holds their clears off in shift.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 
+# Each plain flop becomes the scan flop of the same strength and threshold,
+# with SI on its own output until the chains are stitched. The cleared flops
+# (port handshakes and reset synchronizers) have no scan twin in the kit.
 set swapped 0
 set kept {}
 set cleared {}
@@ -45,8 +42,10 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Scan muxes for the cleared flops: D = scan_en ? SI : D, with SI on the
-# flop's own output until the chains are stitched
+# Scan muxes for the cleared flops
+# An AO22 on scan_en and its complement stands in front of D, with its scan
+# input on the flop's own output until the chains are stitched. scan_en holds
+# the clears off in shift.
 if {[llength $cleared]} {
   set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] scan_en_inverter]
   set scan_en_n [odb::dbNet_create $block scan_en_n]
