@@ -36,8 +36,8 @@ LAYOUT_VARS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 60 
 # Simulation, four-state, for the testbench and netlist runs
 SIMULATE = $(POPPY) sim
 
-# Equivalence job and the project's own simulations of netlists
-include $(TOOLS_DIR)/checks.mk
+# The equivalence job and the project's own simulations of netlists are in
+# checks.mk, which the top Makefile includes once the flow's paths are known.
 
 TOOLS_EMPTY :=
 TOOLS_SPACE := $(TOOLS_EMPTY) $(TOOLS_EMPTY)
