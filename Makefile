@@ -20,6 +20,9 @@ include flow/flow.mk
 FINAL_DEF ?= $(MVR_BUILD)/final/mvr.def
 FINAL_NETLIST ?= $(MVR_BUILD)/final/mvr.v
 
+# equivalence job and own netlist simulations, on the paths above
+include tools/checks.mk
+
 # CI on every landing
 # Sign-off of the sources, the flow through global placement with its gate
 # and the equivalence job, the early sign-off on the placed DEF, and the
@@ -50,7 +53,8 @@ FLOORPLAN_SCRIPT = python3 scripts/check_floorplan.py --config flow/config.mk --
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_SCRIPT) --placed $(PLACED_DEF)
 
-check-floorplan-routed: $(FINAL_DEF)
+# The placed views also bring the floorplan's DEF, which the check starts from.
+check-floorplan-routed: $(FINAL_DEF) $(PLACED_DEF)
 	$(FLOORPLAN_SCRIPT) --placed $(FINAL_DEF) --stage routed
 
 # The case puts a cell inside the PLL keep-out.
