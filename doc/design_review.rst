@@ -34,17 +34,17 @@ run that covers it. Cases S1 to S3 come from a second reading of the plan.
      - The six-cycle loop bound was to be checked from the testbench, which cannot see inside the block, and a refill write granted as the left candidate's address reaches the macros would push the read to cycle 7 unseen.
      - high
      - The assertion sits in ``mvr_sequencer``, and refill writes are held off from the registered compare result until the left read is issued.
-     - the assertion in every bench run; a mutant removing the hold-off
+     - the assertion in ``mvr_sequencer`` in every bench run; it fired on a left read delayed by one cycle (``+test=workload``) and on the hold-off removed (``+test=stalls``). Without the assertion that change shows at no port, since reads take the port ahead of writes
    * - R5
      - Bumps alternating on one 50 um array leave each rail 5 to 7 bumps, 2.8 to 3.9% of drop at the power virus against 2.4%.
      - high
      - Each rail has its own 50 um array, VSS offset by 25 um both ways, and sign-off feeds points spread over each landing pad.
-     - early IR check on the placed database, then the routed one
+     - static IR in sign-off on the routed database (run ``full1``: 1.70% on VSS, 1.52% on VDD, against 2.4%)
    * - R6
      - The kit's Liberty charges the SRAMs about 3.3 mW each when free-running, so the 2.0 mW figure for the field macros would need a negative adder.
      - medium
      - SRAM clocks are gated on access, and the macro power added at sign-off is the difference from the virus run, or zero where Liberty is already above the figure.
-     - power check on the first routed database
+     - power and IR checks of sign-off, with ``power.macro_mw`` taken from the virus run (run ``full1``)
    * - R7
      - The kit's SRAM models OR each write into the old word, so the circular window and the in-place field row read back corrupted data.
      - high
@@ -59,7 +59,7 @@ run that covers it. Cases S1 to S3 come from a second reading of the plan.
      - A synchronous reset does nothing behind a closed clock gate, so stale flags survived reset and reached ``vec_tvalid``.
      - high
      - Reset forces every clock-gate enable on, and the minimum reset length counts the deepest gated pipeline.
-     - four-state reset simulation; gate-level runs from random starts
+     - the four-state reset check (``make check-reset``) on RTL and netlist, and sign-off's gate-level runs
    * - R10
      - Each block freed only its oldest strip, so after a full row 14 slots stayed held and the next row's preload hung.
      - high

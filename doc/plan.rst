@@ -448,6 +448,136 @@ and are handled by the layout scripts. In shift mode both clocks run at
 10 ns and ``scan_en`` is 1, which also opens every clock gate through its
 test enable.
 
+Floorplan
+---------
+
+The die is sized from the synthesized netlist. Its cells take 8,291 um2 when
+every flip-flop is counted at the size of its scan twin, and the twelve
+macros take 7,022 um2 (eight 16.72 by 42 um window banks and four 8.36 by
+42 um field memories). At 54% utilization over the core less the keep-out
+they need 28,357 um2 there. The keep-out is a tenth of the die, and the core
+sits 1.08 um inside the die edge, so the die needs about 32,300 um2. At
+1.6:1 on a 1.08 um grid the nearest outline is 226.80 by 141.48 um
+(32,088 um2, 1.603:1). The PLL
+keep-out is a 57.24 um square at the northeast corner (10.2% of the die),
+which leaves 28,143 um2 of core and a starting utilization of 54.4%
+(56.8% after placement, the clock tree and repair, in run 11 of runs/).
+
+The data flows from west to east. The luma and field inputs enter on the
+west edge, the window fetch units sit between the two window rows at that
+edge, and the vectors leave on the east edge below the keep-out. APB, scan,
+the clocks and the resets enter on the south edge, the clocks near its
+centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Arrangement
+   * - ``u_win_prev`` banks 0 to 3
+     - south edge, from the west corner
+     - two facing pairs (MY, R0), a 10 um pin channel inside each pair, 1.08 um between the pairs
+   * - ``u_win_next`` banks 0 to 3
+     - north edge, from the west corner
+     - as the prev row
+   * - ``u_cand`` field 0 to 2 and the row above
+     - north edge, east of the next row
+     - two facing pairs as above
+
+Each row of window banks is 88 um long. The 57 um between the two rows holds
+the read registers, the alignment shifters and the bilinear lanes, next to
+both rows' pins. The placer puts the patch unit beside the bilinear lanes,
+the bicubic lanes in the southeast, the candidate generator and the sequencer
+below the field memories, and select with the output registers just below
+the keep-out, next to the vector pins. The macros' pins are all on
+their left edge on M4, so only R0, MY, MX and R180 keep them horizontal, and
+a mirrored partner puts the pins of both macros of a pair into one channel.
+Macros that stand back to back keep a 1.08 um gap, because abutting macros
+break M4 spacing along their edges.
+
+Signals route on M2 to M7. M8 and M9 carry only the power mesh. The PLL
+sits in the keep-out, so besides cells, straps and bumps it is also closed
+to routing: every routing layer has an obstruction over it.
+
+Power grid
+----------
+
+The power virus sizes the grid. Static drop scales with current, so the
+limit of 3% per rail at 1.25 times the virus power is 2.4% at the virus
+itself, 15 mV of the slow corner's 0.63 V.
+
+Each rail has its own bump array on a 50 um pitch, the VSS array offset from
+the VDD array by 25 um in both directions. The two arrays together form a
+lattice of half the pitch, centred on the die, with the outer bumps half a
+landing pad (8 um) from the die edge. On the 1.6:1 die that gives every rail
+three rows of bumps, 13 VDD and 10 VSS bumps in all. No bump lands on the
+keep-out, which costs the northeast corner a bump pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Purpose
+   * - M1, M2
+     - rails on every row, 0.54 um pitch
+     - cell supply
+   * - M5
+     - straps 0.12 um wide, 5.4 um pitch
+     - ties the rails to the upper grid, and the SRAM supply pins on M4
+   * - M6
+     - straps 0.288 um wide, 5.4 um pitch
+     - spreads current across the M5 straps
+   * - M7
+     - straps 0.544 um wide, 10.8 um pitch
+     - spreads current from the mesh
+   * - M8, M9
+     - groups of three 1.6 um straps at 5.4 um under each bump row and column, 50 um pitch for each rail
+     - the mesh under the bumps
+
+The mesh runs only under the bumps, so M7 and below carry the current
+between bump groups. The via arrays between M6 and M9 use wider cut pitches
+than the generator's default, because the default arrays break the cut
+spacing rules. Every strap, via and supply pin that would enter the keep-out
+is cut back to its edge, and the M1 and M2 rails of rows that end at the
+keep-out stop there.
+
+Sign-off feeds each rail at its bumps: points on the M9 straps under each
+16 um landing pad, written into ``signoff/mvr.toml`` by ``scripts/bumps.py``
+from the same lattice as the grid script. The SRAMs are taken at 3.5 mW for
+a 256x64 and 2.0 mW for a 256x32 during the virus. Sign-off adds
+``power.macro_mw`` to what Liberty gives, so that figure is the difference
+from the Liberty power of the least active macro of each kind in the virus
+run. The SRAM clocks are gated on access, so an idle macro draws only its
+leakage (design review R6).
+
+The weakest corner of the grid is the logic beside the keep-out, where the
+missing bump pair and the cut straps leave only the M7 and lower straps to
+feed it from the south and west.
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the south edge and drives one tree for every
+register and every SRAM. The tree is built for the registers first, with the
+clock wires estimated as if routed on M5, because the platform's default
+resistance is more than twice M5's and would overstate the insertion delay.
+The SRAM clock pins are set aside while the tree is built, since the tree
+builder would otherwise give the twelve macros a tree of their own, clocked
+well before the registers. Each SRAM's clock gate is then placed beside the
+macro's clock pin and fed from the tree net whose arrival, plus the gate's
+delay, comes nearest the mean arrival at the registers. Skew is bounded at
+60 ps in the tree builder against the limit of 80 ps.
+
+Port budgets count from the mean clock arrival at the port registers, so
+they follow the built tree. Timing repair after the tree reads the
+constraints again with propagated clocks.
+
+``pclk`` has its own small tree for the APB register bank. In shift mode both
+clocks run at 10 ns and the clock gates are held open by their test enable,
+so the same trees serve the scan chains.
+
 Verification plan
 -----------------
 

@@ -1,0 +1,154 @@
+Runs
+====
+
+Every layout run that decided something, in order. WNS and TNS are setup
+at the slow corner (SS) and hold is the worst hold slack at the fast corner
+(FF): from sign-off where a sign-off run was made on the database, else
+from the flow's own report on the routed database with its extracted
+parasitics. Run 1 is a placed database with ideal clocks. Overflow is the
+global router's, in tracks, and DRC counts the router's violations. Cells
+are standard cells without fill and taps, and the area is theirs. The die is
+226.80 by 141.48 um in every run but 6 and 7 (227.88 by 142.56 um). Runs 6
+to 9 were made from the working tree while the RTL was brought up, on top of
+the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - 563dee8
+     - placed
+     - -100.1
+     - -1,051
+     - +16.2
+     -
+     -
+     - about 52,000
+     -
+     - ``002-first-placement.rst``
+   * - 2
+     - 563dee8
+     - routed
+     - +14.3
+     - 0
+     - +9.9
+     - 0
+     - 14
+     - 62,374
+     - not kept
+     - ``003-first-route.rst``
+   * - 3
+     - 563dee8
+     - routed
+     - +11.4
+     - 0
+     - +9.4
+     - 0
+     - 14
+     - 57,816
+     - not kept
+     - ``003-first-route.rst``
+   * - 4
+     - 563dee8
+     - routed
+     - +19.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 58,108
+     - not kept
+     - ``003-first-route.rst``
+   * - 5
+     - 563dee8
+     - routed
+     - +4.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 58,269
+     - not kept
+     - ``004-bumps.rst``
+   * - 6
+     - 563dee8 with edits
+     - routed
+     - +21.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 58,893
+     - not kept
+     - ``005-full-scan.rst``
+   * - 7
+     - 563dee8 with edits
+     - full sign-off ``full1``, FAIL
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 57,599
+     - 9,036
+     - ``006-first-signoff.rst``
+   * - 8
+     - 563dee8 with edits
+     - routed
+     - +12.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 57,604
+     - not kept
+     - ``005-full-scan.rst``
+   * - 9
+     - 4fc6828 with edits
+     - routed, sign-off subset
+     - +24.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 57,780
+     - 9,013
+     - ``007-keepout-and-frozen-rtl.rst``
+   * - 10
+     - 6914fcc
+     - routed, sign-off subset
+     - +30.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 58,027
+     - 9,028
+     - ``007-keepout-and-frozen-rtl.rst``
+   * - 11
+     - 6914fcc (tree 7365c8e)
+     - full sign-off ``full2``, PASS
+     - +28.9
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 57,336
+     - 8,968
+     - ``008-final-signoff.rst``
+
+The first synthesis and the choice of ``LANES`` are in
+``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
+full sign-off (run 11), which sign-off's record check compares later runs
+against.
