@@ -76,7 +76,8 @@ flow through global placement with its gate (unconstrained endpoints,
 constraints that match nothing, macros, supplies), the equivalence of the
 placed netlist with the RTL, the early sign-off on the placed DEF, the
 floorplan and scan check, and the bad inputs that each own check must fail
-on. Other targets:
+on. On a clean clone at commit 976e1ce it passed in 20 minutes on 8 cores.
+Other targets:
 
 | Target | Result |
 |---|---|
