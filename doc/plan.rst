@@ -443,8 +443,10 @@ Scan
 
 Full scan with 16 chains on ``clk`` and one on ``pclk``, balanced, stitched
 by location after a first placement. No chain ends on a synchronizer's first
-stage. The asynchronously cleared flip-flops have no scan twin in the kit
-and are handled by the layout scripts. In shift mode both clocks run at
+stage. The kit has no scan flop with an asynchronous clear, so the nine
+asynchronously cleared flip-flops (the port handshakes and the reset
+synchronizers) join the chains through a multiplexer in front of their data
+input, which ``scan_en`` switches to the scan input. In shift mode both clocks run at
 10 ns and ``scan_en`` is 1, which also opens every clock gate through its
 test enable.
 
