@@ -122,5 +122,6 @@ What was not checked
   not by proof (``u_bicubic.filtered``); the equivalence check proves the
   whole netlist.
 - Three mutants survive, each listed in ``tb/pending`` with its reason.
-- ``make signoff`` itself was not run; its steps (``make views``, the
-  sign-off run, the own checks) were run one after another as above.
+- ``make signoff`` was then run as one target on the same database
+  (commit ebe567a): SIGNOFF PASS with 29 checks, the record check matching
+  ``runs/signoff.csv``, and every own check passing.
