@@ -122,6 +122,12 @@ What was not checked
   not by proof (``u_bicubic.filtered``); the equivalence check proves the
   whole netlist.
 - Three mutants survive, each listed in ``tb/pending`` with its reason.
-- ``make signoff`` was then run as one target on the same database
-  (commit ebe567a): SIGNOFF PASS with 29 checks, the record check matching
-  ``runs/signoff.csv``, and every own check passing.
+
+Repeat by make signoff
+----------------------
+
+``make signoff`` then ran as one target at commit 0e080b7, whose flow
+inputs equal those of 7365c8e, so no stage was rebuilt and it judged the
+same database. It gave SIGNOFF PASS with 29 checks, the record check among
+them (every figure within 2% of ``runs/signoff.csv``), and all six own
+checks passed.
