@@ -35,6 +35,9 @@ FINAL_NETLIST ?= $(HANDOFF_FINAL)/mvr.v
 # equivalence job and own netlist simulations, on the paths above
 include tools/checks.mk
 
+# power report and register hold duty
+include flow/power.mk
+
 # CI on every landing
 # Sign-off of the sources, the flow through global placement with its gate
 # and the equivalence job, the early sign-off on the placed DEF, and the
@@ -195,7 +198,6 @@ check-views-selftest:
 
 # Virus figures: SRAM duties, and the power of the virus and the workload at
 # SS on the routed netlist with the same parasitics and the same tool
-POWER_SPEF ?= $(MVR_VIEWS)/mvr.spef
 POWER_RUN = env POWER_LIBS='$(ASAP7_SS_LIBS) $(SRAM_LIBS)' POWER_NETLIST=$(FINAL_NETLIST) POWER_SDC=constraints/mvr_func.sdc \
   POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=mvr_tb/dut sta -no_splash -exit scripts/activity_power.tcl
 

@@ -1,0 +1,73 @@
+# Power by group and unit, and register hold duty
+#
+# The report takes a routed netlist (FINAL_NETLIST), its parasitics
+# (POWER_SPEF) and the cells' SAIF of the workload and virus runs, which by
+# default come from the activity rules in flow.mk. Another database is
+# reported by giving these on the command line, with POWER_DIR for the
+# results, and then no flow stage runs.
+
+POWER_DIR ?= $(MVR_BUILD)/power
+POWER_SPEF ?= $(MVR_VIEWS)/mvr.spef
+POWER_WORKLOAD_SAIF ?= $(ACTIVITY_DIR)/workload.saif
+POWER_VIRUS_SAIF ?= $(ACTIVITY_DIR)/virus.saif
+POWER_SIGNOFF_RUN ?= $(BUILD)/signoff/eco1
+POWER_SIGNOFF_CONFIG ?= $(ECO_CONFIG)
+POWER_LIBS = $(ASAP7_SS_LIBS) $(SRAM_LIBS)
+
+# Power of every cell, with the clock gate of each register
+POWER_TABLE_RUN = env POWER_LIBS='$(POWER_LIBS)' POWER_NETLIST=$(FINAL_NETLIST) POWER_SDC=constraints/mvr_func.sdc \
+  POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=mvr_tb/dut sta -no_splash -exit scripts/power_table.tcl
+
+# $(call power_table,SAIF,table)
+define power_table
+	mkdir -p $(POWER_DIR)
+	POWER_SAIF=$(1) POWER_TABLE=$(2).new $(POWER_TABLE_RUN) > $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
+	grep -q '^POWER TABLE WRITTEN' $(basename $(2)).log
+	mv $(2).new $(2)
+endef
+
+$(POWER_DIR)/workload_cells.tsv: $(POWER_WORKLOAD_SAIF) $(FINAL_NETLIST) $(POWER_SPEF) scripts/power_table.tcl
+	$(call power_table,$<,$@)
+
+$(POWER_DIR)/virus_cells.tsv: $(POWER_VIRUS_SAIF) $(FINAL_NETLIST) $(POWER_SPEF) scripts/power_table.tcl
+	$(call power_table,$<,$@)
+
+POWER_TABLES = $(POWER_DIR)/workload_cells.tsv $(POWER_DIR)/virus_cells.tsv
+
+# Groups and units of both runs, and the virus against sign-off's figures
+$(POWER_DIR)/power_report.txt: $(POWER_TABLES) scripts/power_report.py
+	python3 scripts/power_report.py --workload $(POWER_DIR)/workload_cells.tsv --workload-saif $(POWER_WORKLOAD_SAIF) \
+	  --virus $(POWER_DIR)/virus_cells.tsv --virus-saif $(POWER_VIRUS_SAIF) --netlist $(FINAL_NETLIST) --spef $(POWER_SPEF) \
+	  --signoff $(POWER_SIGNOFF_RUN)/report.json --signoff-config $(POWER_SIGNOFF_CONFIG) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# Energy of a clock gate against a holding flop, and the width at which a
+# gate pays, at the slow corner with a 30 ps clock slew
+$(POWER_DIR)/gate_energy.txt: scripts/gate_energy.tcl
+	mkdir -p $(POWER_DIR)
+	env ENERGY_LIBS='$(ASAP7_SS_LIBS)' ENERGY_DIR=$(POWER_DIR) ENERGY_PERIOD=841.7 ENERGY_SLEW=30 \
+	  sta -no_splash -exit scripts/gate_energy.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -A20 '^Energy a cycle' $@.log > $@
+
+# Hold duty of every register group at the workload, with the virus beside it
+HOLD_DUTY = python3 scripts/hold_duty.py --workload $(POWER_DIR)/workload_cells.tsv --workload-saif $(POWER_WORKLOAD_SAIF) \
+  --virus $(POWER_DIR)/virus_cells.tsv --virus-saif $(POWER_VIRUS_SAIF)
+
+$(POWER_DIR)/hold_duty.txt: $(POWER_TABLES) scripts/hold_duty.py
+	$(HOLD_DUTY) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: power-report gate-list
+power-report: $(POWER_DIR)/power_report.txt $(POWER_DIR)/hold_duty.txt $(POWER_DIR)/gate_energy.txt
+	@echo "reports in $(POWER_DIR): power_report.txt hold_duty.txt gate_energy.txt"
+
+# Register groups that synthesis gates: those with a load enable that hold
+# in at least half the workload's cycles and are at least 8 bits wide. In
+# energy a gate pays from about 3 bits (gate_energy.txt), but the groups of
+# 3 to 7 bits together would save about 0.1 mW for some 20 more gated
+# branches of the clock tree.
+GATE_MIN_HOLD = 50
+GATE_MIN_WIDTH = 8
+
+gate-list: $(POWER_TABLES)
+	$(HOLD_DUTY) --gate-list flow/gated_registers.txt --min-hold $(GATE_MIN_HOLD) --min-width $(GATE_MIN_WIDTH) > /dev/null
