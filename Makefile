@@ -35,7 +35,7 @@ FINAL_NETLIST ?= $(HANDOFF_FINAL)/mvr.v
 # equivalence job and own netlist simulations, on the paths above
 include tools/checks.mk
 
-# power report and register hold duty
+# power report, register hold duty and the workload power check
 include flow/power.mk
 
 # CI on every landing
@@ -228,12 +228,12 @@ checks: check-reset check-reset-netlist check-scan check-cells check-skew check-
   check-handoff-sdc
 
 selftests: check-floorplan-selftest check-floorplan-wire-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest \
-  check-views-selftest check-lanes-selftest check-random-start-selftest check-handoff-sdc-selftest
+  check-views-selftest check-lanes-selftest check-random-start-selftest check-handoff-sdc-selftest check-power-workload-selftest
 
 # Rows for signoff/pending, one for each own check that fails, keyed by the
 # check's name and carrying its figure
 OWN_CHECKS = reset:four_state_reset reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed lanes:lane_count random-start:random_start views:hand_off_views \
-  handoff-sdc:hand_off_sdc
+  handoff-sdc:hand_off_sdc power-workload:power_workload
 
 # Release 1.0's database gets the own checks that read a layout; the rest
 # are the same for both and run once, with the hand-off's.
@@ -252,7 +252,7 @@ pending:
 	  else \
 	    echo "fail $$key"; \
 	    summary=$$(grep -E '(CHECK|SHARE|SKEW|SDC) FAIL|^FAIL' $(CHECKS_DIR)/$$check.out | head -3 | \
-	      sed -E 's/^ERROR: [^ ]+ //; s/^(RESET CHECK|SCAN CHECK|SLVT SHARE|CLOCK SKEW|HANDOFF SDC) FAIL:? //; s/^FAIL //' | paste -sd ';' -); \
+	      sed -E 's/^ERROR: [^ ]+ //; s/^(RESET CHECK|SCAN CHECK|SLVT SHARE|CLOCK SKEW|HANDOFF SDC|POWER CHECK) FAIL:? //; s/^FAIL //' | paste -sd ';' -); \
 	    printf '%-20s %s\n' "$$key" "$${summary:-did not run, see $(CHECKS_DIR)/$$check.out}" >> $(CHECKS_DIR)/pending; \
 	  fi; \
 	done

@@ -1,4 +1,4 @@
-# Power by group and unit, and register hold duty
+# Power by group and unit, register hold duty and the workload power check
 #
 # The report takes a routed netlist (FINAL_NETLIST), its parasitics
 # (POWER_SPEF) and the cells' SAIF of the workload and virus runs, which by
@@ -57,7 +57,7 @@ $(POWER_DIR)/hold_duty.txt: $(POWER_TABLES) scripts/hold_duty.py
 	$(HOLD_DUTY) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-.PHONY: power-report gate-list
+.PHONY: power-report gate-list check-power-workload check-power-workload-selftest
 power-report: $(POWER_DIR)/power_report.txt $(POWER_DIR)/hold_duty.txt $(POWER_DIR)/gate_energy.txt
 	@echo "reports in $(POWER_DIR): power_report.txt hold_duty.txt gate_energy.txt"
 
@@ -71,3 +71,25 @@ GATE_MIN_WIDTH = 8
 
 gate-list: $(POWER_TABLES)
 	$(HOLD_DUTY) --gate-list flow/gated_registers.txt --min-hold $(GATE_MIN_HOLD) --min-width $(GATE_MIN_WIDTH) > /dev/null
+
+# Cells' power at the workload must be at least 20% below release 1.1's.
+# Release 1.1's figure is this report's on its database: the routed netlist
+# of ECO 1, the views' parasitics and the SAIF of the netlist run of
+# +test=workload.
+POWER_RELEASE_MW = 20.050
+POWER_SAVING_PCT = 20
+POWER_CHECK = python3 scripts/check_power.py --release-mw $(POWER_RELEASE_MW) --saving-pct $(POWER_SAVING_PCT)
+
+check-power-workload: $(POWER_DIR)/power_report.txt
+	$(POWER_CHECK) $<
+
+# The cases are release 1.1's own report, which saves nothing, and a report
+# without its workload section.
+check-power-workload-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(POWER_CHECK) tests/cases/power_report_release.txt > $(CHECKS_DIR)/power_release_case.log 2>&1; then \
+	  echo "power check passed release 1.1's own figure"; exit 1; \
+	else grep 'POWER CHECK FAIL: cells 20.050 mW' $(CHECKS_DIR)/power_release_case.log; fi
+	@if $(POWER_CHECK) tests/cases/power_report_no_workload.txt > $(CHECKS_DIR)/power_missing_case.log 2>&1; then \
+	  echo "power check passed a report without its workload section"; exit 1; \
+	else grep 'POWER CHECK FAIL: .* could not be read' $(CHECKS_DIR)/power_missing_case.log; fi
