@@ -116,6 +116,9 @@ Other targets:
 | `make check-handoff-sdc` | each mode timed at SS and FF from the views and the kit's Liberty alone, against sign-off's worst slacks |
 | `make check-views` | the views read back against the interface's port table and the floorplan |
 | `make virus-figures` | SRAM duties of the virus, and its power against the workload's |
+| `make power-report` | power by group and unit at the workload and the virus, the virus against sign-off, the hold duty of every register group and the energy of a clock gate, in `build/mvr/power/` (another database by `FINAL_NETLIST`, `POWER_SPEF`, the SAIFs and `POWER_DIR`, see `flow/power.mk`) |
+| `make gate-list` | `flow/gated_registers.txt`, the register groups that hold long enough and are wide enough to gate |
+| `make check-power-workload` | cells' power at the workload at least 20% below release 1.1's |
 | `make ir-maps IR_RUN=...` | per-rail IR maps on a fixed scale and the hot-spot tables of a sign-off run |
 | `make scan-enable-report` | the latest and earliest arrival of `scan_en` at SS, from the pin |
 | `make eco1-picture` | the layout with ECO 1's cells marked |
