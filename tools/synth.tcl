@@ -45,6 +45,22 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Instantiated clock gates stay, also where synthesis finds them always open.
 set_dont_touch [get_cells -quiet *u_icg]
 
+# Clock gates by register group
+# The groups come from the hold-duty report of the workload, named as in the
+# flat netlist. With the hierarchy kept, a module boundary is a slash here,
+# and only a dot after a generate index stays. A gate takes its test enable
+# from a tie cell, and the scan swap moves it to scan_en.
+set gated {}
+set list [open $::env(SYNTH_GATED_GROUPS) r]
+foreach line [split [read $list] \n] {
+  if {[regexp {^\s*([^#\s]\S*)} $line -> name]} {
+    lappend gated [regsub -all {([^\]])\.} $name {\1/}]
+  }
+}
+close $list
+if {![llength $gated]} { error "no register groups in $::env(SYNTH_GATED_GROUPS)" }
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS) {*}$gated
+
 synthesize -stages $out/stages
 write_netlist -flat -paths $out/$top.v
 write_register_record -flat $out/registers.tsv

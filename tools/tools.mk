@@ -20,6 +20,7 @@ SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/faker
 # SYNTH_DONT_USE set by the caller.
 SYNTHESIZE = env PLATFORM_DIR=$(ASAP7_DIR) SYNTH_TOP=mvr SYNTH_OUT=$(SYNTH_DIR) \
   SYNTH_SOURCES='$(RTL_FILES)' SYNTH_SDC=$(SYNTH_SDC) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_GATED_GROUPS=$(SYNTH_GATED_GROUPS) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
   SYNTH_MACROS='fakeram_256x64 fakeram7_256x32' SYNTH_CACHE=$(SYNTH_CACHE) NUM_CORES=$(NUM_CORES) \
   $(GATESYN) $(TOOLS_DIR)/synth.tcl
 
@@ -30,7 +31,7 @@ LAYOUT_RUN = $(LAYPNR) -exit
 
 # The tree builder trades skew for slack unless -max_skew bounds it. The
 # bound keeps a reserve for routing under the 80 ps main-domain limit.
-LAYOUT_VARS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 60 \
+LAYOUT_VARS = CTS_ARGS='-sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -max_skew 60 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}'
 
 # Simulation, four-state, for the testbench and netlist runs
