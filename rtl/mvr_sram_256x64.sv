@@ -26,10 +26,19 @@ module mvr_sram_256x64 (
     end
   end
 
+  // The macro reads these only in its access cycles, so they load only then
+  // and hold, unclocked behind their gates, in between.
   always_ff @(posedge clk) begin
-    we_q    <= we;
-    addr_q  <= addr;
-    wdata_q <= wdata;
+    if (ce) begin
+      we_q <= we;
+      addr_q <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce && we) begin
+      wdata_q <= wdata;
+    end
   end
 
   // macro clock runs only on an access, and through reset

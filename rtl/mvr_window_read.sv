@@ -83,20 +83,35 @@ module mvr_window_read
     end
   end
 
+  // Each stage loads only behind a read, so that the stages hold, unclocked,
+  // while the window port writes or idles.
   always_ff @(posedge clk) begin
-    tag_q[0] <= rd_tag;
-    tag_q[1] <= tag_q[0];
-    tag_q[2] <= tag_q[1];
-    out_tag <= tag_q[2];
-    align_q[0] <= {rd_row[0], rd_slot[0], rd_shift};
-    align_q[1] <= align_q[0];
-    align_q[2] <= align_q[1];
+    if (rd_en) begin
+      tag_q[0] <= rd_tag;
+      align_q[0] <= {rd_row[0], rd_slot[0], rd_shift};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_q[0]) begin
+      tag_q[1] <= tag_q[0];
+      align_q[1] <= align_q[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_q[1]) begin
+      tag_q[2] <= tag_q[1];
+      align_q[2] <= align_q[1];
+    end
   end
 
   // read registers at the macros
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      read_q[bank] <= bank_rdata[bank];
+    if (valid_q[1]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_q[bank] <= bank_rdata[bank];
+      end
     end
   end
 
@@ -127,8 +142,11 @@ module mvr_window_read
 
   // alignment shifter
   always_ff @(posedge clk) begin
-    out_top <= top_row[{1'b0, align_q[2][2:0], 3'b000} +: 72];
-    out_bot <= bot_row[{1'b0, align_q[2][2:0], 3'b000} +: 72];
+    if (valid_q[2]) begin
+      out_tag <= tag_q[2];
+      out_top <= top_row[{1'b0, align_q[2][2:0], 3'b000} +: 72];
+      out_bot <= bot_row[{1'b0, align_q[2][2:0], 3'b000} +: 72];
+    end
   end
 
   // write and read share the port
