@@ -21,23 +21,24 @@ export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 45
 export SKIP_REPORT_METRICS = 1
 # The platform sets DONT_USE_CELLS itself, so flow.mk passes this list on the
 # command line. Scan flops come in by the scan swap only, and DFFHQx4 has no
 # scan twin.
-export MVR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export MVR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 # Synthesis
 export SDC_FILE = $(MVR_ROOT)/constraints/mvr_flow.sdc
 export MVR_SYNTH_SDC = $(MVR_ROOT)/constraints/mvr_func.sdc
 
 # Floorplan
-# The stock utilization only seeds the first floorplan; floorplan.tcl sizes
-# the die from the netlist's cell area.
+# The stock utilization only seeds the first floorplan; floorplan.tcl draws
+# the outline of the RTL freeze, 54% over the core less the keep-out then.
 export CORE_UTILIZATION = 40
 export POST_FLOORPLAN_TCL = $(MVR_FLOW_DIR)/floorplan.tcl
-export MVR_UTILIZATION = 0.54
-export MVR_ASPECT = 1.6
+export MVR_DIE_WIDTH = 226.80
+export MVR_DIE_HEIGHT = 141.48
 export MVR_CORE_MARGIN = 1.08
 export MVR_DIE_GRID = 1.08
 export REMOVE_ABC_BUFFERS = 0
@@ -83,6 +84,10 @@ export MVR_SDC = $(MVR_ROOT)/constraints/mvr_flow.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(MVR_FLOW_DIR)/port_buffers.tcl
+# Threshold recovery keeps 5 ps over the setup margin, for the difference
+# between the router's extraction and sign-off's.
+export POST_DETAIL_ROUTE_TCL = $(MVR_FLOW_DIR)/threshold_recovery.tcl
+export MVR_RECOVERY_GUARD = 5
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

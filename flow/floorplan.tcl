@@ -1,9 +1,7 @@
-# Die, core, PLL keep-out and rows, sized from the synthesized netlist
+# Die, core, PLL keep-out and rows
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set utilization $::env(MVR_UTILIZATION)
-set aspect $::env(MVR_ASPECT)
 set margin $::env(MVR_CORE_MARGIN)
 set grid $::env(MVR_DIE_GRID)
 
@@ -25,23 +23,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die width by bisection: the free core (core less the keep-out) holds cells
-# and macros at the target utilization. The keep-out is a square of a tenth of
-# the die area in the northeast corner.
-proc ::mvr_free_core {width aspect margin} {
-  set height [expr {$width / $aspect}]
-  set side [expr {sqrt($width * $height / 10.0)}]
-  expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($side - $margin) ** 2}
-}
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set low 10.0
-set high 10000.0
-while {$high - $low > 0.001} {
-  set width [expr {($low + $high) / 2}]
-  if {[::mvr_free_core $width $aspect $margin] < $needed} { set low $width } else { set high $width }
-}
-set die_width [expr {$grid * round($high / $grid)}]
-set die_height [expr {$grid * round($high / $aspect / $grid)}]
+# Die
+# The outline was sized at RTL freeze for 54% utilization over the core less
+# the keep-out, and stays fixed since: the floorplan, pins, bumps and grid
+# are drawn on it.
+set die_width $::env(MVR_DIE_WIDTH)
+set die_height $::env(MVR_DIE_HEIGHT)
 set keepout_side [expr {$grid * ceil(sqrt($die_width * $die_height / 10.0) / $grid)}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

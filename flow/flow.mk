@@ -20,6 +20,12 @@ SYNTH_CACHE = $(MVR_BUILD)/liberty_cache
 MVR_DONT_USE := $(shell sed -n 's/^export MVR_DONT_USE *= *//p' flow/config.mk)
 SYNTH_DONT_USE = $(MVR_DONT_USE)
 
+# Clock gating by register group: the groups that the workload's hold-duty
+# report lists, up to 32 bits behind one gate
+SYNTH_GATED_GROUPS = flow/gated_registers.txt
+SYNTH_GATE_MIN_BITS = 8
+SYNTH_GATE_MAX_BITS = 32
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(MVR_FLOW)/config.mk WORK_HOME=$(abspath $(MVR_BUILD)) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(MVR_DONT_USE)' $(LAYOUT_VARS)
@@ -36,7 +42,7 @@ mvr-force:
 
 # Synthesis
 $(MVR_HASH)/synth.sha: mvr-force
-	$(call mvr_stamp,synth,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SYNTH_SDC),$(RTL_FILES) $(SYNTH_DONT_USE))
+	$(call mvr_stamp,synth,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SYNTH_SDC) $(SYNTH_GATED_GROUPS),$(RTL_FILES) $(SYNTH_DONT_USE) $(SYNTH_GATE_MIN_BITS) $(SYNTH_GATE_MAX_BITS))
 
 $(SYNTH_DIR)/mvr.v: $(MVR_HASH)/synth.sha
 	rm -rf $(SYNTH_DIR)
@@ -96,7 +102,7 @@ cts: $(MVR_RESULTS)/4_cts.odb
 
 # Global and detailed routing, fill
 $(MVR_HASH)/route.sha: $(MVR_RESULTS)/4_cts.odb mvr-force
-	$(call mvr_stamp,route,$(MVR_RESULTS)/4_cts.odb $(MVR_RESULTS)/4_cts.sdc flow/config.mk flow/port_buffers.tcl $(TOOLS_DIR)/tools.mk,$(MVR_DONT_USE))
+	$(call mvr_stamp,route,$(MVR_RESULTS)/4_cts.odb $(MVR_RESULTS)/4_cts.sdc flow/config.mk flow/port_buffers.tcl flow/threshold_recovery.tcl $(TOOLS_DIR)/tools.mk,$(MVR_DONT_USE))
 
 $(MVR_RESULTS)/5_route.odb: $(MVR_HASH)/route.sha
 	$(ORFS) do-route

@@ -66,5 +66,26 @@ foreach inst $cleared {
   [$mux findITerm Y] connect $data
 }
 
-puts "Scan swap: $swapped flops swapped, [llength $cleared] cleared flops given a scan mux, [llength $kept] kept off the chains"
+# Test enables of the clock gates that synthesis added
+# Synthesis ties them low. On scan_en every gate is open in shift, so each
+# flop behind one still shifts.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_en} continue
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+  }
+  if {!$tied} { error "scan swap: [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}]" }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr gates
+}
+
+puts "Scan swap: $swapped flops swapped, [llength $cleared] cleared flops given a scan mux, [llength $kept] kept off the chains, $gates clock gates put on scan_en"
 foreach entry $kept { puts "  kept $entry" }
