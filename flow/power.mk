@@ -69,8 +69,17 @@ power-report: $(POWER_DIR)/power_report.txt $(POWER_DIR)/hold_duty.txt $(POWER_D
 GATE_MIN_HOLD = 50
 GATE_MIN_WIDTH = 8
 
+# Release 1.1's RTL gave the access registers at the macros and the stages
+# of the window read path no load enable, though they hold in most cycles.
+# Release 1.2's RTL loads them only on an access or behind a read.
+GATE_NEW_ENABLES = $(foreach window,prev next,u_win_$(window).read_q u_win_$(window).out_top u_win_$(window).out_bot \
+  u_win_$(window).out_tag u_win_$(window).tag_q u_win_$(window).align_q \
+  $(foreach bank,0 1 2 3,u_win_$(window).g_bank[$(bank)].u_bank.wdata_q u_win_$(window).g_bank[$(bank)].u_bank.addr_q)) \
+  $(foreach memory,u_above u_field0 u_field1 u_field2,u_cand.$(memory).wdata_q u_cand.$(memory).addr_q)
+
 gate-list: $(POWER_TABLES)
-	$(HOLD_DUTY) --gate-list flow/gated_registers.txt --min-hold $(GATE_MIN_HOLD) --min-width $(GATE_MIN_WIDTH) > /dev/null
+	$(HOLD_DUTY) --gate-list flow/gated_registers.txt --min-hold $(GATE_MIN_HOLD) --min-width $(GATE_MIN_WIDTH) \
+	  --enabled $(GATE_NEW_ENABLES) > /dev/null
 
 # Cells' power at the workload must be at least 20% below release 1.1's.
 # Release 1.1's figure is this report's on its database: the routed netlist
