@@ -31,7 +31,7 @@ LAYOUT_RUN = $(LAYPNR) -exit
 
 # The tree builder trades skew for slack unless -max_skew bounds it. The
 # bound keeps a reserve for routing under the 80 ps main-domain limit.
-LAYOUT_VARS = CTS_ARGS='-sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -max_skew 60 \
+LAYOUT_VARS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 60 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}'
 
 # Simulation, four-state, for the testbench and netlist runs
