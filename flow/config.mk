@@ -79,15 +79,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MVR_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(MVR_FLOW_DIR)/cts_finish.tcl
 export MVR_SDC = $(MVR_ROOT)/constraints/mvr_flow.sdc
+# Port registers further than this from their mean arrival after the tree
+# move to a nearer tree net, which leaves the routing room under 5% of the
+# period (42 ps).
+export MVR_PORT_SKEW_AIM = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(MVR_FLOW_DIR)/port_buffers.tcl
-# Threshold recovery keeps 5 ps over the setup margin, for the difference
-# between the router's extraction and sign-off's.
+# Threshold recovery keeps 5 ps over the repairs' setup margin, for the
+# difference between the router's extraction and sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(MVR_FLOW_DIR)/threshold_recovery.tcl
-export MVR_RECOVERY_GUARD = 5
+export MVR_RECOVERY_MARGIN = 50
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -104,6 +104,111 @@ foreach entry $::mvr_sram_clocks {
   puts [format "Clock tree: %-36s clocked at %.1f ps, registers' mean %.1f ps" $name [::mvr_rise $name/clk] $mean]
 }
 
+# Port registers
+# Port budgets count from the registers' mean arrival, and sign-off holds
+# every register on a port path within 5% of the period of it. The tree
+# builder balances all registers within its skew bound, which is wider,
+# so a port register on a free leaf far from the mean moves to the tree net
+# whose arrival comes nearest the mean, as the SRAM gates do. Registers
+# behind a clock gate stay where they are.
+proc ::mvr_is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+
+# Registers that the stream inputs reach through logic
+set port_registers [dict create]
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [regexp {^(prev_t|next_t|field_t|vec_tready)} [$bterm getName]]} {
+    lappend front [$bterm getNet]
+  }
+}
+set seen [dict create]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[::mvr_is_register $inst]} {
+        dict set port_registers [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# Registers that reach the stream outputs through logic
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [regexp {^(prev_tready|next_tready|field_tready|vec_t)} [$bterm getName]]} {
+    lappend front [$bterm getNet]
+  }
+}
+set seen [dict create]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[::mvr_is_register $inst]} {
+        dict set port_registers [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+set port_clock_pins {}
+dict for {name inst} $port_registers {
+  lappend port_clock_pins [get_pins $name/CLK]
+}
+set moved 0
+foreach pin $port_clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {abs($arrival - $mean) <= $::env(MVR_PORT_SKEW_AIM)} continue
+  set iterm [$block findITerm [get_property $pin full_name]]
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [[$iterm getInst] getLocation] x0 y0
+  set best ""
+  set best_cost [expr {abs($arrival - $mean)}]
+  foreach candidate $tree {
+    lassign $candidate net net_arrival x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance > 40} continue
+    set cost [expr {abs($net_arrival - $mean) + 0.25 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+estimate_parasitics -placement
+puts [format "Clock tree: %d port registers, %d moved to a tree net nearer the registers' mean %.1f ps" \
+  [llength $port_clock_pins] $moved $mean]
+
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MVR_SDC)
