@@ -216,3 +216,69 @@ plan alone.
      - low
      - The plan now gives the FF insertion delays and the corner; the cell count is in the run record.
      - runs/012
+
+Clock gating by register group (release 1.2)
+--------------------------------------------
+
+Release 1.2 gates register groups by synthesis and gives some groups of
+the RTL a load enable (doc/plan.rst, Clock gating), which changes the
+clocking, so the plan's clocking and reset sections were reviewed in the
+same way, from the statement of work and the plan alone, before the layout
+of the release. The review started from three cases: a gate closed while
+its registers' synchronous reset is asserted, a shift and the capture cycle
+after it with gates that the functional enable would close, and the enable
+path of a gate early in the tree. Worked through, the first two held: the
+reset is a term of every enable whose registers have a reset, so the gate
+opens for the reset edge, and ``scan_en`` opens every gate through its test
+enable in shift, after which the gates follow their functional enables as
+the multiplexers did. The faults shown are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Capture after a shift that loaded 0 into a reset synchronizer: when ``scan_en`` falls, the reset hold gates pass the 0, the nine asynchronous clears assert, and their flops change through the clear arc, which the timer leaves out, racing the flops that capture on that edge.
+     - medium
+     - Not changed by the gating, and a rule rather than logic: the integration notes now require the test program to load 1 into both stages of both reset synchronizers in every pattern, besides holding ``rst_n`` and ``presetn`` high while ``scan_en`` changes.
+     - not run: the patterns are made at the chip level
+   * - G2
+     - A one-domain reset clears ``prev_tready``, ``next_tready``, ``field_tready``, ``vec_tvalid`` or ``pready`` at an arbitrary time in the cycle, so the partner can see the fall inside its setup window.
+     - medium
+     - No change in this release: the interface specifies that these outputs fall at the reset's assertion (doc/interface.rst, Resets), which is the aim of design review R8, and ``rst_n`` is asynchronous to every clock by the architecture. The integration notes state that a partner samples the fall as an asynchronous event and must be reset with the block or treat the transfer in that cycle as lost.
+     - ``+test=resets`` (no handshake after the assertion), unchanged
+   * - G3
+     - Before the tree every gate's clock pin and its flops share an ideal arrival, so the enable paths look a full period long in synthesis and placement. After the tree they lose the delay from the gate to its flops, and a failing path can then only be resized.
+     - medium
+     - The flow reads the constraints again after the tree with propagated clocks and repairs with them, and sign-off times every gate's enable at its own clock pin at SS and FF. The repairs aim at 45 ps of setup slack, which also covers the gates.
+     - sign-off slack setup and hold in both modes, clock-gating checks included (REPLACE_G3)
+   * - G4
+     - The tree builder's 60 ps bound leaves nothing for 5% OCV under the 80 ps skew limit: two port registers 60 ps apart on unshared branches of about 300 ps come to 87 ps with the derates.
+     - medium
+     - No change: the bound is on the tree as built, and the skew is measured afterwards. The main-domain spread is measured on the routed database at every corner, and sign-off times the port registers' skew with the derates.
+     - ``make check-skew`` and sign-off clocks (REPLACE_G4)
+   * - G5
+     - The hold duties in the plan for the groups that gained a load enable are those of release 1.1, whose registers held when the data repeated. Behind a gate they hold only in the cycles without a load: ``read_q`` and the read stages load on every read, about 64% of the workload's cycles, and every read also loads each bank's ``addr_q``.
+     - low
+     - The plan now says so, and shows that these gates still pay at about a third of shut cycles. The report after the release gives their clocked share.
+     - ``make power-report`` on release 1.2's database (REPLACE_G5)
+   * - G6
+     - A group under a unit gate could be credited with hold in cycles in which its unit gate is already shut, where its own gate saves nothing.
+     - low
+     - None needed in the report, which counts hold only in the cycles in which a register is clocked; the plan now says so.
+     - the hold-duty report's definition (``scripts/hold_duty.py``)
+   * - G7
+     - Up to 32 flops behind one ICGx1, against leaf clusters of at most 30 sinks, with no slew figure for the gate's net.
+     - low
+     - The plan now says that the tree builder adds leaf buffers behind a gate where the clock slew needs them. Clock-pin slew is held by sign-off.
+     - sign-off clocks (clock-pin slew) and electrical (REPLACE_G7)
+   * - G8
+     - "Reset forces every clock-gate enable on" contradicted the gates of registers without a reset, which may stay shut in reset.
+     - low
+     - Reworded: every gate of the RTL, and every gate that synthesis adds for registers with a reset.
+     - the equivalence check, which proves every gate's enable against the RTL; ``make check-reset-netlist``

@@ -223,9 +223,10 @@ Internal interfaces
 All units run on ``clk`` except the APB half of ``u_regs``. ``rst_n`` below
 is the synchronized reset of the unit's domain. It acts synchronously on
 control registers and asynchronously only on the port handshake registers.
-Data registers have no reset. Every clock gate's enable is forced on while
-``rst_n`` is low. Vectors are ``vx`` (9 bits) and ``vy`` (8 bits), signed,
-as in the vector word.
+Data registers have no reset. Every clock gate of the RTL is forced open
+while ``rst_n`` is low, and the gates that synthesis adds are open in reset
+wherever their registers have a reset (Clock gating). Vectors are ``vx`` (9
+bits) and ``vy`` (8 bits), signed, as in the vector word.
 
 Read tag
 ~~~~~~~~
@@ -445,10 +446,110 @@ edges of its clock. The output clears the handshake registers of the ports
 (``prev_tready``, ``next_tready``, ``field_tready``, ``vec_tvalid``,
 ``pready``) asynchronously, so nothing is accepted once a reset is asserted
 (design review R8). Every other control register is a plain flip-flop with a
-synchronous reset, which maps to a scan flop. Reset forces every clock-gate
-enable on, so gated registers see the reset edges (design review R9). The
+synchronous reset, which maps to a scan flop. Reset forces every clock gate
+of the RTL open, and every gate that synthesis adds for registers with a
+reset, so those registers see the reset edges (design review R9, G8). The
 minimum lengths in doc/interface.rst cover the synchronizer (2 cycles), the
 gate enables, and a margin.
+
+Clock gating
+------------
+
+Clocks are gated at two levels. The RTL instantiates 22 unit gates through
+``mvr_clock_gate``: the bilinear lanes, the bicubic lanes, the patch buffer,
+seven groups of APB registers and each SRAM. Each is open while its unit
+works and is forced open in reset. Inside and beside them, synthesis turns
+the load enable of each chosen register group into a kit clock gate
+(ICGx1), so that a group that holds its value is not clocked at all. The kit
+has no flip-flop with an enable, so without such a gate a register with an
+enable is a flip-flop and a multiplexer that loads its own output in every
+cycle in which its unit gate is open.
+
+A gate pays where its group holds for most cycles and is wide enough. A
+gate costs its own clock pin (2.06 fF against 0.45 fF for a scan flop) and
+about 0.75 fJ of internal energy in every open cycle, and it saves about
+1.06 fJ for each of its flops in every cycle in which it is shut. At 50%
+hold duty a gate pays from three bits in energy alone, but every gate is
+also a branch that the tree builder must balance. We therefore gate a group
+when it holds in at least half of the workload's cycles and has at least 8
+bits, as the hold-duty report of release 1.1 shows it (``make gate-list``
+writes ``flow/gated_registers.txt``, which synthesis reads). The report
+counts a register's hold only in the cycles in which it is clocked, so a
+group under a unit gate is not credited with the cycles in which the unit
+gate is already shut (design review G6). Synthesis puts at most 32 bits
+behind one gate. The gate sits beside its flops and drives them directly
+or through the few leaf buffers that the tree builder adds for the clock
+slew.
+
+Release 1.1's RTL gave some wide groups no load enable although they hold
+in most cycles, so synthesis could not see when they hold. These now load
+only when their value is used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Hold duty, release 1.1
+     - Loads only
+   * - ``wdata_q`` of every SRAM wrapper
+     - 8 x 64, 4 x 32
+     - 93% (window), 99.9% (field)
+     - on a write (``ce`` and ``we``)
+   * - ``addr_q`` and ``we_q`` of every SRAM wrapper
+     - 12 x 9
+     - 69% (window), 99.8% (field)
+     - on an access (``ce``)
+   * - ``read_q`` of both window reads
+     - 2 x 256
+     - 68%
+     - in the cycle in which read data leaves the macros (``valid_q[1]``)
+   * - ``tag_q``, ``align_q``, ``out_tag``, ``out_top``, ``out_bot``
+     - 2 x 231
+     - 66 to 94%
+     - when their stage holds a read
+
+The hold duties in the table are those of release 1.1, whose registers
+loaded in every cycle and held their value when the data repeated. A gate
+can only save the cycles without a load: 132 window reads in a slot of
+at least 205 cycles load ``read_q`` and the read stages in about 64% of the
+workload's cycles, and every read also loads each bank's ``addr_q``, so
+those gates are shut in only about a third of the cycles (design review G5).
+They still pay, because a gate of 9 or more bits pays from about 15% of
+shut cycles.
+
+A macro samples its address and data only in its own access cycles, since
+its clock is gated on ``ce_q``, and every reader of the window read path
+takes ``out_top``, ``out_bot`` and ``out_tag`` only with ``out_valid``. The
+bilinear lanes do register them in the cycles after a read too, but their
+kept row is zeroed at the first read of a candidate and reads of one
+candidate come back to back (the assertion in ``mvr_bilinear``), so no
+value from a cycle without a read reaches a sum. Nothing at the ports
+changes.
+
+The bicubic pipeline registers ``h3_parts`` and ``v3_parts`` hold in 51 to
+55% of the workload's cycles (46 to 50% at the virus), at the edge of the
+rule, and have no stage valid of their own, so they stay ungated.
+
+A gate's enable is the load condition of its group as synthesis derives it
+from the RTL. For a group with a synchronous reset the reset is one of its
+terms, so the gate is open in reset and the group sees the reset edge, as
+the unit gates do (design review R9). A group without a reset holds data
+only, and its gate may stay shut through reset. The equivalence check
+proves every gate against the RTL with the synthesis's hints.
+
+Synthesis ties each new gate's test enable low, and the scan swap after the
+floorplan moves it onto ``scan_en``, as the unit gates have it in the RTL.
+In shift every gate is then open and every flip-flop shifts. In the capture
+cycle after a shift the gates follow their functional enables, as the
+registers would without gates.
+
+The placer puts each gate beside its flops, because the gate's output net
+joins them. The enable path is timed at the gate's own clock pin by the
+kit's clock-gating setup and hold, so it has the period less the delay from
+the gate's clock pin to its flops' clock pins. A gate early in the tree
+therefore has the least time. The tree builder balances the gated branches
+against the free ones within its skew bound.
 
 Scan
 ----
@@ -465,18 +566,17 @@ test enable.
 Scan enable timing
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.0 held ``scan_en`` constant in both modes, so no mode timed it.
-ECO 1 times it in scan shift. The tester may change ``scan_en`` right on a
-clock edge at the block's pins, so its input delay counts from each clock's
-edge at its port (no reference register): 0 at least, and 5.5 ns at most,
-which is half the shift period plus a 500 ps allowance for the insertion
-delay of either clock. Both sides are tighter than the port budget that
-counts from the registers' mean clock arrival (0 to 5 ns), because the mean
-insertion delay is 92 to 313 ps (``pclk`` at FF to ``clk`` at SS).
+The tester may change ``scan_en`` right on a clock edge at the block's
+pins, so the shift mode times it from each clock's edge at its port (no
+reference register): 0 at least, and 5.5 ns at most, which is half the
+shift period plus a 500 ps allowance for the insertion delay of either
+clock. Both sides are tighter than the port budget that counts from the
+registers' mean clock arrival (0 to 5 ns), because the mean insertion delay
+is 92 to 313 ps (``pclk`` at FF to ``clk`` at SS).
 
 ``scan_en`` is timed against ``clk`` and ``pclk`` at every load: the scan
 enable of the scan flops, the selects of the nine scan multiplexers, the
-test enable of the clock gates, and the four gates that hold the
+test enable of every clock gate, and the four gates that hold the
 synchronized resets inactive. Both input delays count from time 0 of a
 10 ns clock, so a change launched on one clock and timed at the other's
 loads gives the same check as on its own clock. The crossing bounds of the
@@ -486,40 +586,22 @@ shifts both clocks from one edge. Where their edges are apart at the pins,
 ``scan_en`` must change no earlier than the later edge and no later than
 5.5 ns after the earlier one (doc/integration.rst, Scan).
 
+The layout's own constraints time ``scan_en`` the same way, from each
+clock's edge at its pin with a minimum of 0, so the flow's hold repair at
+SS and FF delays every branch of the ``scan_en`` tree that reaches its loads
+before their clock. The tree reaches its loads up to about 500 ps after the
+pin, while the registers are clocked about 320 ps after the clock pins at
+SS, so most early loads need delay. The maximum there is 200 ps, because the
+shift mode's 5.5 ns can't be met in the functional period and the crossing
+bounds hold ``scan_en`` launched on one clock at the other's loads to one
+``clk`` period. No stage after the layout touches ``scan_en``.
+
 When ``scan_en`` falls with a reset asserted, the reset hold gates release
 the clears of the nine asynchronously cleared flops. The removal check at
 each clear times that release. The output of a cleared flop then changes
 and can reach the next flop of its chain, a path through the flop's clear
 arc that the timer leaves out unless told. The test program must therefore
 hold ``rst_n`` and ``presetn`` high while ``scan_en`` changes.
-
-The tree from the ``scan_en`` pin has 590 buffers and inverters. At SS it
-reaches its loads 150 to 505 ps after the pin, while the ``clk`` registers
-are clocked about 313 ps and the ``pclk`` registers about 181 ps after the
-clock pins (167 and 92 ps at FF), so every load that the tree reaches before
-its own clock plus the hold time misses. The ECO puts a delay cell (HB1 to
-HB4, by the size of the miss) where such loads leave the tree: from each
-missing load it climbs towards the pin while every load of the net is early,
-that is, misses or meets hold by less than 40 ps, and the cell drives the
-missing loads of the net where it stops. A delay cell drives three loads at
-most, more get a buffer after it. Each round takes the worse of the SS and
-FF slack of every load, and the rounds repeat until no load is under a
-10 ps target at either corner. Late loads get no delay. An early load can
-end up later than the old latest arrival where the cells overshoot, which
-setup, with over 3.5 ns to spare, allows. Nothing is added on a clock net.
-
-The cells are placed at the centroid of their loads and legalized with every
-other cell fixed, and only the nets that they cut are routed again, at the
-minimum spacing, so that the router moves as few other wires as it can. A
-new wire beside a net of a near-critical functional path would add coupling
-to it, so a net to be routed whose pins span a box that meets such a net's
-keeps an empty track from its neighbours. Near-critical means
-within 20 ps of release 1.0's worst setup slack at SS or 5 ps of its worst
-hold slack at FF, at the registers and at the asynchronous clears.
-
-The constraints are the ECO's own file, ``constraints/mvr_shift_eco1.sdc``.
-Release 1.0's shift constraints stay as they were, so that its database is
-still built and judged as released.
 
 Floorplan
 ---------
@@ -664,6 +746,12 @@ well before the registers. Each SRAM's clock gate is then placed beside the
 macro's clock pin and fed from the tree net whose arrival, plus the gate's
 delay, comes nearest the mean arrival at the registers. Skew is bounded at
 60 ps in the tree builder against the limit of 80 ps.
+
+The register-group gates are leaves of the main tree, and each drives its
+own small tree of up to 32 flops. The tree builder balances those branches
+against the free ones. Leaf buffers drew three quarters of the tree's power
+at the virus, so the leaf clusters are filled up to 30 sinks within 60 um,
+which needs fewer of them for the same flops.
 
 Port budgets count from the mean clock arrival at the port registers, so
 they follow the built tree. Timing repair after the tree reads the
