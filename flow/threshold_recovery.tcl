@@ -2,12 +2,11 @@
 
 # Cells with setup slack to spare move to the regular threshold. A cell of
 # another threshold has the same footprint and pins, so the routing stays.
-# Slack is read on the extracted wires, and every path keeps the flow's
-# setup margin and a guard for the difference to sign-off's extraction.
+# Slack is read on the extracted wires, and every path keeps the margin.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_recovery.spef
 read_spef $::env(RESULTS_DIR)/5_2_recovery.spef
-set margin [expr {$::env(SETUP_SLACK_MARGIN) + $::env(MVR_RECOVERY_GUARD)}]
+set margin $::env(MVR_RECOVERY_MARGIN)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
