@@ -143,7 +143,7 @@ check-skew-selftest:
 	  grep '^CLOCK SKEW FAIL' $(CHECKS_DIR)/skew_case.log || { echo "skew check passed an unbalanced tree"; exit 1; }
 
 # Latest and earliest arrival of scan_en at the scan flops and clock gates,
-# which neither mode times, on the routed netlist of a sign-off run at SS
+# counted from its pin, on the routed netlist of a sign-off run at SS
 SCAN_ENABLE_RUN ?= $(BUILD)/signoff/full
 SCAN_ENABLE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) $(SRAM_LIBS)

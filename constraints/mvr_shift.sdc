@@ -7,11 +7,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
-# Test control
-# scan_en is held high for the whole shift, which selects every scan input and
-# opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -44,6 +39,18 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
+# Scan enable
+# The tester may change scan_en right on a clock edge at the block's pins, so
+# it counts from each clock's edge at its port, not from the registers' mean
+# arrival, and is timed against both clocks at every load. Hold then starts a
+# whole insertion delay (313 ps for clk at SS) before the port budget's zero.
+# The 5.5 ns max is half the shift period plus 500 ps for that delay, so both
+# sides are tighter than the budget.
+set_input_delay -clock clk -min 0 [get_ports scan_en]
+set_input_delay -clock clk -max 5500 [get_ports scan_en]
+set_input_delay -clock pclk -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk -max 5500 -add_delay [get_ports scan_en]
+
 # Resets
 set_input_delay {*}$main 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
@@ -56,8 +63,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # No chain crosses between the clocks, so the only crossings are the functional
-# handshakes, bounded as in functional mode and without a hold check.
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# handshakes, bounded as in functional mode and without a hold check. The
+# bounds start at the registers, because scan_en, launched on either clock,
+# is timed in full at the loads of both.
+set_max_delay 841.7 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay 841.7 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]

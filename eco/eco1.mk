@@ -6,7 +6,7 @@
 
 ECO1_RESULTS = $(MVR_BUILD)/results/asap7/mvr/eco1
 ECO1_REPORTS = $(MVR_BUILD)/reports/asap7/mvr/eco1
-ECO1_SDC = constraints/mvr_shift_eco1.sdc
+ECO1_SDC = constraints/mvr_shift.sdc
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
 
 # Hold target of the rounds, and the delay cells from the smallest up, each

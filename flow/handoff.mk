@@ -16,10 +16,10 @@ HANDOFF_LOGS = $(MVR_BUILD)/handoff
 $(MVR_VIEWS)/mvr.v $(MVR_VIEWS)/mvr.spef: $(MVR_VIEWS)/mvr.gds ;
 
 # Libraries of each corner: the kit's own
-# In the ECO's shift mode scan_en is timed, not held at 1, so every clock
-# gate passes the clock. With scan_en held at 1, the kit's clock gates pass
-# no rising edge through their conditioned falling arc, and the gated
-# registers go unclocked; the timing script stops on that.
+# The shift mode times scan_en rather than holding it at 1, so every clock
+# gate passes the clock. Held at 1, the kit's clock gates would pass no
+# rising edge through their conditioned falling arc and leave the gated
+# registers unclocked, and the timing script stops on that.
 # The kit has two SIMPLE RVT libraries at FF, and sign-off loads the older one.
 handoff_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)

@@ -59,17 +59,14 @@ read_verilog [setting SCAN_ENABLE_NETLIST]
 link_design mvr
 read_spef [setting SCAN_ENABLE_SPEF]
 
-# Shift-mode constraints with scan_en live
-# The mode holds scan_en at 1, so its case analysis is lifted and the port is
-# timed from both clock edges with no input delay. Every arrival below is then
-# the delay from the scan_en pin, with the mode's driver and derates. Each
-# clock times its own loads, because the paths between clk and pclk carry no
-# hold check.
+# Shift-mode constraints
+# The mode gives scan_en 0 to 5.5 ns from each clock's edge. Both input delays
+# are set to 0 here, so every arrival below is the delay from the scan_en pin,
+# with the mode's driver and derates.
 set ::clock_tree_built 1
 read_sdc [setting SCAN_ENABLE_SDC]
 set_propagated_clock [all_clocks]
 set port [get_ports scan_en]
-unset_case_analysis $port
 set_input_delay 0 -clock clk $port
 set_input_delay 0 -clock pclk -add_delay $port
 

@@ -77,7 +77,7 @@ sdc = ["constraints/mvr_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mvr_shift_eco1.sdc"]
+sdc = ["constraints/mvr_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
