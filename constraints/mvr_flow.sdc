@@ -66,6 +66,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # The clocks are asynchronous. Every crossing is a request or acknowledge level
 # into a two-flop synchronizer, or data held stable around that handshake, so
 # the delay is bounded to one main clock period and hold is not checked.
+# The bounds also take scan_en launched on one clock at the other's loads.
+# Its hold there is the same check as from the load's own clock, because
+# both of its input delays count from time 0 at the pins.
 set_max_delay 841.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 841.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
@@ -74,13 +77,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Scan ports
 # The layout times the chain ends on the main clock at half its period, far
 # tighter than the 10 ns shift, so that hold is repaired on the shift paths.
-# scan_en also reaches the reset logic and the clock gates; it changes only
-# between shift and capture, so it is timed from the main clock edge with a
-# full period for its buffer tree. The sign-off modes hold it constant.
 set main_scan_in [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
 set main_scan_out [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
-set_input_delay {*}$main -max 0 [get_ports scan_en]
-set_input_delay {*}$main -min 0 [get_ports scan_en]
 set_input_delay {*}$main -max 420.85 $main_scan_in
 set_input_delay {*}$main -min 0 $main_scan_in
 set_output_delay {*}$main -max 420.85 $main_scan_out
@@ -89,3 +87,16 @@ set_input_delay {*}$apb -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
+
+# Scan enable
+# As in scan shift, scan_en counts from each clock's edge at its pin, so that
+# hold repair delays the early branches of its tree against the insertion
+# delay of either clock. The shift mode's 5.5 ns max can't be met in the
+# functional clk period, and the crossing bounds above hold scan_en launched
+# on one clock at the other's loads to 841.7 ps without the capture latency.
+# A max of 200 ps leaves about 600 ps for the tree and its hold cells, whose
+# latest load is reached about 505 ps after the pin at SS.
+set_input_delay -clock clk -min 0 [get_ports scan_en]
+set_input_delay -clock clk -max 200 [get_ports scan_en]
+set_input_delay -clock pclk -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk -max 200 -add_delay [get_ports scan_en]

@@ -1,3 +1,0 @@
-# Mesh layers get the extraction rules' sheet resistance, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
