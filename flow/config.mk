@@ -85,5 +85,9 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(MVR_FLOW_DIR)/port_buffers.tcl
 
 # Final report
-# The platform gives M8 and M9 no resistance, which stops the drop analysis.
-export PRE_FINAL_REPORT_TCL = $(MVR_FLOW_DIR)/final_prepare.tcl
+# The stock drop analysis is left out by clearing the rails that it reads.
+# It takes every M9 strap node as a source and default activity, so its
+# figure means nothing here. Sign-off's IR check feeds each rail at the
+# bumps with the virus activity.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -104,7 +104,7 @@ $(MVR_RESULTS)/5_route.odb: $(MVR_HASH)/route.sha
 route: $(MVR_RESULTS)/5_route.odb
 
 # Final report and the GDS, streamed from the routed database
-$(MVR_RESULTS)/6_final.gds: $(MVR_RESULTS)/5_route.odb flow/final_prepare.tcl
+$(MVR_RESULTS)/6_final.gds: $(MVR_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
