@@ -2,31 +2,21 @@
 
 BUILD ?= build
 CONFIG := signoff/mvr.toml
-ECO_CONFIG := signoff/mvr_eco1.toml
 SIGNOFF ?= signoff
 JOBS ?= 4
 CHECKS_DIR ?= $(abspath $(BUILD))/checks
 export TMPDIR ?= /tmp
 
-.PHONY: all ci signoff signoff-ci early checks selftests pending pending-base clean
+.PHONY: all ci signoff signoff-ci early checks selftests pending clean
 .PHONY: check-cells check-cells-selftest check-skew check-skew-selftest check-lanes check-lanes-selftest
 .PHONY: check-floorplan check-floorplan-routed check-floorplan-selftest check-floorplan-wire-selftest
 .PHONY: check-views check-views-selftest virus-figures
 
 all: place
 
-# The database handed off is ECO 1 on release 1.0's routed database.
-# HANDOFF_VARIANT=base gives release 1.0's own views and checks.
-HANDOFF_VARIANT ?= eco1
-
-# tool commands and flow stages
+# tool commands, flow stages and the hand-off SDC
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco1.mk
-
-# Hand-off SDC of the ECO's modes, checked against the ECO's sign-off run
-HANDOFF_CONFIG = $(ECO_CONFIG)
-HANDOFF_RUN ?= $(BUILD)/signoff/eco1
 include flow/handoff.mk
 
 FINAL_DEF ?= $(HANDOFF_FINAL)/mvr.def
@@ -51,20 +41,16 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Whole sign-off from a clean checkout, outside CI
-# The flow rebuilds release 1.0's database, ECO 1 runs on it, and the views
-# come from the ECO's. Sign-off then judges release 1.0 with its own
-# configuration and the ECO with its own, one run after the other. The own
-# checks run on both databases whatever the sign-off runs say, and their
-# misses go to pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv once
-# the figures have moved.
+# The flow builds the level to GDS and the views from its routed database,
+# and sign-off judges that database. The own checks run on it whatever
+# sign-off says, and their misses go to pending. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv once the figures have moved.
 SIGNOFF_FLAGS ?=
-BASE_FINAL_DEF = $(MVR_BUILD)/final/base/mvr.def
 
-signoff: $(BASE_FINAL_DEF) $(FINAL_DEF) views
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; release=$$?; \
-	  $(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1; eco=$$?; \
-	  $(MAKE) --no-print-directory pending-base; $(MAKE) --no-print-directory pending; \
-	  test $$release -eq 0 && test $$eco -eq 0
+signoff: $(FINAL_DEF) views
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; status=$$?; \
+	  $(MAKE) --no-print-directory pending; \
+	  test $$status -eq 0
 
 # Floorplan and scan targets
 FLOORPLAN_DEF ?= $(MVR_BUILD)/mvr_floorplan.def
@@ -213,13 +199,9 @@ virus-figures: $(ACTIVITY_DIR)/virus_power.log $(ACTIVITY_DIR)/workload_power.lo
 UNIT_MAP_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: layout-picture eco1-picture
+.PHONY: layout-picture
 layout-picture: $(FINAL_DEF)
 	python3 scripts/unit_map.py $(FINAL_DEF) runs/layout.png --lef $(UNIT_MAP_LEFS)
-
-# The same with ECO 1's cells as black dots
-eco1-picture: $(FINAL_DEF)
-	python3 scripts/unit_map.py $(FINAL_DEF) runs/012-eco1-cells.png --lef $(UNIT_MAP_LEFS) --mark eco1_scan_en_
 
 # Own checks of the first full pass, and the bad inputs that each must fail
 checks: check-reset check-reset-netlist check-scan check-cells check-skew check-floorplan-routed check-lanes check-random-start check-views \
@@ -232,13 +214,6 @@ selftests: check-floorplan-selftest check-floorplan-wire-selftest check-reset-se
 # check's name and carrying its figure
 OWN_CHECKS = reset:four_state_reset reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed lanes:lane_count random-start:random_start views:hand_off_views \
   handoff-sdc:hand_off_sdc
-
-# Release 1.0's database gets the own checks that read a layout; the rest
-# are the same for both and run once, with the hand-off's.
-BASE_CHECKS = reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed
-
-pending-base:
-	@$(MAKE) --no-print-directory pending HANDOFF_VARIANT=base CHECKS_DIR=$(CHECKS_DIR)/base OWN_CHECKS='$(BASE_CHECKS)'
 
 pending:
 	@mkdir -p $(CHECKS_DIR)

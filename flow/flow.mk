@@ -111,7 +111,7 @@ $(MVR_RESULTS)/6_final.gds: $(MVR_RESULTS)/5_route.odb
 final: $(MVR_RESULTS)/6_final.gds
 
 # Routed views for the project's own checks, of the database that is handed
-# off (HANDOFF_VARIANT: base for release 1.0's own, or an ECO's)
+# off (the flow variant HANDOFF_VARIANT)
 HANDOFF_VARIANT ?= base
 HANDOFF_RESULTS = $(MVR_BUILD)/results/asap7/mvr/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(MVR_BUILD)/final/$(HANDOFF_VARIANT)
