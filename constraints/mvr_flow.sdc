@@ -93,10 +93,11 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # hold repair delays the early branches of its tree against the insertion
 # delay of either clock. The shift mode's 5.5 ns max can't be met in the
 # functional clk period, and the crossing bounds above hold scan_en launched
-# on one clock at the other's loads to 841.7 ps without the capture latency.
-# A max of 200 ps leaves about 600 ps for the tree and its hold cells, whose
-# latest load is reached about 505 ps after the pin at SS.
+# on one clock at the other's loads to 841.7 ps from the pin without the
+# capture latency. The max is 0 so that the tree and its hold cells get all
+# of that. With 200 ps, setup repair sped the tree up against hold repair,
+# and scan_en missed hold at SS after routing.
 set_input_delay -clock clk -min 0 [get_ports scan_en]
-set_input_delay -clock clk -max 200 [get_ports scan_en]
+set_input_delay -clock clk -max 0 [get_ports scan_en]
 set_input_delay -clock pclk -min 0 -add_delay [get_ports scan_en]
-set_input_delay -clock pclk -max 200 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk -max 0 -add_delay [get_ports scan_en]

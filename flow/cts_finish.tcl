@@ -1,4 +1,4 @@
-# After the clock tree: SRAM clocks, port budgets, timing repair
+# After the clock tree: SRAM clocks, port budgets, delay on scan_en, timing repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,6 +107,45 @@ foreach entry $::mvr_sram_clocks {
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MVR_SDC)
+
+# Delay on scan_en before its gates
+# Besides the scan flops and clock gates, scan_en drives the selects of the
+# scan multiplexers and the gates that hold the synchronized resets inactive.
+# Behind them lie the D pins of the port handshakes and the synchronous
+# resets of the control registers, which also end functional paths, so hold
+# repair there would cost setup. Two delay cells in front of these pins
+# (about 170 ps at SS and 85 ps at FF) take scan_en's hold miss before it
+# fans out, and repair leaves them as they are.
+set gate_pins [dict create]
+set front [list [[$block findBTerm scan_en] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      } elseif {![regexp {^(SDF|ICG)} $master]} {
+        dict lappend gate_pins [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set front $next
+}
+set delay_cells 0
+dict for {net pins} $gate_pins {
+  foreach stage {1 2} {
+    set cell [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $pins] \
+      -buffer_name scan_en_delay -net_name scan_en_delay]
+    set_dont_touch $cell
+    incr delay_cells
+  }
+}
+puts "Scan enable: $delay_cells delay cells before [llength [concat {*}[dict values $gate_pins]]] gate pins"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
