@@ -463,11 +463,15 @@ edge and no later than 5.5 ns after the earlier one. ``rst_n`` and
 released by ``scan_en`` would clear a chain flop in the middle of a shift
 edge. The hand-off SDC of the shift mode carries these delays.
 
-Release 1.0 missed hold at up to 10,286 ``scan_en`` loads under this
-constraint (worst -158.4 ps at SS, -69.7 ps at FF), and ECO 1 mends them
-with 340 delay cells and buffers on the early branches of the tree. On the
-ECO database the worst ``scan_en`` slack is +10.8 ps of hold at SS and
-+9.5 ps at FF, and its setup has over 3.8 ns to spare (runs/012).
+The layout times ``scan_en`` the same way, and its hold repair pads the
+early branches of the tree at the slow and fast corner together. On the
+layout built at commit 83af072, sign-off's shift mode (``--only slack``)
+passes setup and hold at SS, TT and FF. Timed on sign-off's extracted
+layout with the shift constraints, the worst ``scan_en`` hold is +92.5 ps at
+SS and +45.0 ps at FF, and its setup has over 3.8 ns to spare. The latest
+load is reached 757 ps after the pin at SS and the earliest 277 ps
+(``make scan-enable-report``). No whole sign-off run has been made on that
+layout yet.
 
 Estimates
 ---------

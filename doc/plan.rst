@@ -465,14 +465,13 @@ test enable.
 Scan enable timing
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.0 held ``scan_en`` constant in both modes, so no mode timed it.
-ECO 1 times it in scan shift. The tester may change ``scan_en`` right on a
-clock edge at the block's pins, so its input delay counts from each clock's
-edge at its port (no reference register): 0 at least, and 5.5 ns at most,
-which is half the shift period plus a 500 ps allowance for the insertion
-delay of either clock. Both sides are tighter than the port budget that
-counts from the registers' mean clock arrival (0 to 5 ns), because the mean
-insertion delay is 92 to 313 ps (``pclk`` at FF to ``clk`` at SS).
+The tester may change ``scan_en`` right on a clock edge at the block's pins,
+so scan shift times it from each clock's edge at its port (no reference
+register): 0 at least, and 5.5 ns at most, which is half the shift period
+plus a 500 ps allowance for the insertion delay of either clock. Both sides
+are tighter than a port budget counted from the registers' mean clock
+arrival (0 to 5 ns), because the mean insertion delay is about 100 to
+340 ps (``pclk`` at FF to ``clk`` at SS).
 
 ``scan_en`` is timed against ``clk`` and ``pclk`` at every load: the scan
 enable of the scan flops, the selects of the nine scan multiplexers, the
@@ -493,33 +492,32 @@ and can reach the next flop of its chain, a path through the flop's clear
 arc that the timer leaves out unless told. The test program must therefore
 hold ``rst_n`` and ``presetn`` high while ``scan_en`` changes.
 
-The tree from the ``scan_en`` pin has 590 buffers and inverters. At SS it
-reaches its loads 150 to 505 ps after the pin, while the ``clk`` registers
-are clocked about 313 ps and the ``pclk`` registers about 181 ps after the
-clock pins (167 and 92 ps at FF), so every load that the tree reaches before
-its own clock plus the hold time misses. The ECO puts a delay cell (HB1 to
-HB4, by the size of the miss) where such loads leave the tree: from each
-missing load it climbs towards the pin while every load of the net is early,
-that is, misses or meets hold by less than 40 ps, and the cell drives the
-missing loads of the net where it stops. A delay cell drives three loads at
-most, more get a buffer after it. Each round takes the worse of the SS and
-FF slack of every load, and the rounds repeat until no load is under a
-10 ps target at either corner. Late loads get no delay. An early load can
-end up later than the old latest arrival where the cells overshoot, which
-setup, with over 3.5 ns to spare, allows. Nothing is added on a clock net.
+The layout closes this timing itself. Left alone, the ``scan_en`` tree
+reaches many loads before their own clock plus the hold time. Release 1.0's
+database, whose flow held ``scan_en`` to the mean clock arrival, missed hold
+under these constraints at 10,286 loads at SS (worst -158 ps) and 4,111 at
+FF (worst -70 ps). The layout's constraints
+(``constraints/mvr_flow.sdc``) therefore time ``scan_en`` the same way, from
+each clock's edge at its pin with a minimum of 0, and hold repair after the
+clock tree and after global routing adds delay in front of the early loads.
+Repair sees the slow and the fast corner together and pads each load to the
+worse of the two, with the flow's hold margin of 10 ps.
 
-The cells are placed at the centroid of their loads and legalized with every
-other cell fixed, and only the nets that they cut are routed again, at the
-minimum spacing, so that the router moves as few other wires as it can. A
-new wire beside a net of a near-critical functional path would add coupling
-to it, so a net to be routed whose pins span a box that meets such a net's
-keeps an empty track from its neighbours. Near-critical means
-within 20 ps of release 1.0's worst setup slack at SS or 5 ps of its worst
-hold slack at FF, at the registers and at the asynchronous clears.
-
-The constraints are the ECO's own file, ``constraints/mvr_shift_eco1.sdc``.
-Release 1.0's shift constraints stay as they were, so that its database is
-still built and judged as released.
+Two details of the layout matter here. First, the
+layout runs at the functional period, so the maximum input delay there is
+0 rather than 5.5 ns. The crossing bounds also take ``scan_en`` launched on
+one clock at the other's loads, which holds every load to 841.7 ps after the
+pin without the capture latency. The tree with its hold cells needs most of
+that (its latest load is 757 ps after the pin at SS), and a trial with a
+200 ps maximum had setup repair speed the tree up against hold repair, so
+that hold still missed after routing by 4.2 ps at SS. Second, the scan
+multiplexers and the reset hold gates pass ``scan_en`` on into the D pins of
+the port handshakes and the synchronous resets of the control registers,
+which also end functional paths such as the luma inputs. Padding there
+would lengthen those paths, so after the clock tree the flow puts two HB4
+delay cells (about 170 ps at SS and 85 ps at FF) in front of each group of
+these 22 pins before repair runs, and repair leaves those cells alone.
+Nothing is added on a clock net.
 
 Floorplan
 ---------
