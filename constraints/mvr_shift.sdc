@@ -43,7 +43,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # The tester may change scan_en right on a clock edge at the block's pins, so
 # it counts from each clock's edge at its port, not from the registers' mean
 # arrival, and is timed against both clocks at every load. Hold then starts a
-# whole insertion delay (313 ps for clk at SS) before the port budget's zero.
+# whole insertion delay (about 340 ps for clk at SS) before the port budget's zero.
 # The 5.5 ns max is half the shift period plus 500 ps for that delay, so both
 # sides are tighter than the budget.
 set_input_delay -clock clk -min 0 [get_ports scan_en]
