@@ -566,13 +566,13 @@ test enable.
 Scan enable timing
 ~~~~~~~~~~~~~~~~~~
 
-The tester may change ``scan_en`` right on a clock edge at the block's
-pins, so the shift mode times it from each clock's edge at its port (no
-reference register): 0 at least, and 5.5 ns at most, which is half the
-shift period plus a 500 ps allowance for the insertion delay of either
-clock. Both sides are tighter than the port budget that counts from the
-registers' mean clock arrival (0 to 5 ns), because the mean insertion delay
-is 92 to 313 ps (``pclk`` at FF to ``clk`` at SS).
+The tester may change ``scan_en`` right on a clock edge at the block's pins,
+so scan shift times it from each clock's edge at its port (no reference
+register): 0 at least, and 5.5 ns at most, which is half the shift period
+plus a 500 ps allowance for the insertion delay of either clock. Both sides
+are tighter than a port budget counted from the registers' mean clock
+arrival (0 to 5 ns), because the mean insertion delay is about 100 to
+340 ps (``pclk`` at FF to ``clk`` at SS).
 
 ``scan_en`` is timed against ``clk`` and ``pclk`` at every load: the scan
 enable of the scan flops, the selects of the nine scan multiplexers, the
@@ -586,22 +586,39 @@ shifts both clocks from one edge. Where their edges are apart at the pins,
 ``scan_en`` must change no earlier than the later edge and no later than
 5.5 ns after the earlier one (doc/integration.rst, Scan).
 
-The layout's own constraints time ``scan_en`` the same way, from each
-clock's edge at its pin with a minimum of 0, so the flow's hold repair at
-SS and FF delays every branch of the ``scan_en`` tree that reaches its loads
-before their clock. The tree reaches its loads up to about 500 ps after the
-pin, while the registers are clocked about 320 ps after the clock pins at
-SS, so most early loads need delay. The maximum there is 200 ps, because the
-shift mode's 5.5 ns can't be met in the functional period and the crossing
-bounds hold ``scan_en`` launched on one clock at the other's loads to one
-``clk`` period. No stage after the layout touches ``scan_en``.
-
 When ``scan_en`` falls with a reset asserted, the reset hold gates release
 the clears of the nine asynchronously cleared flops. The removal check at
 each clear times that release. The output of a cleared flop then changes
 and can reach the next flop of its chain, a path through the flop's clear
 arc that the timer leaves out unless told. The test program must therefore
 hold ``rst_n`` and ``presetn`` high while ``scan_en`` changes.
+
+The layout closes this timing itself. Left alone, the ``scan_en`` tree
+reaches many loads before their own clock plus the hold time. Release 1.0's
+database, whose flow held ``scan_en`` to the mean clock arrival, missed hold
+under these constraints at 10,286 loads at SS (worst -158 ps) and 4,111 at
+FF (worst -70 ps). The layout's constraints
+(``constraints/mvr_flow.sdc``) therefore time ``scan_en`` the same way, from
+each clock's edge at its pin with a minimum of 0, and hold repair after the
+clock tree and after global routing adds delay in front of the early loads.
+Repair sees the slow and the fast corner together and pads each load to the
+worse of the two, with the flow's hold margin of 10 ps.
+
+Two details of the layout matter here. First, the
+layout runs at the functional period, so the maximum input delay there is
+0 rather than 5.5 ns. The crossing bounds also take ``scan_en`` launched on
+one clock at the other's loads, which holds every load to 841.7 ps after the
+pin without the capture latency. The tree with its hold cells needs most of
+that (its latest load is 757 ps after the pin at SS), and a trial with a
+200 ps maximum had setup repair speed the tree up against hold repair, so
+that hold still missed after routing by 4.2 ps at SS. Second, the scan
+multiplexers and the reset hold gates pass ``scan_en`` on into the D pins of
+the port handshakes and the synchronous resets of the control registers,
+which also end functional paths such as the luma inputs. Padding there
+would lengthen those paths, so after the clock tree the flow puts two HB4
+delay cells (about 170 ps at SS and 85 ps at FF) in front of each group of
+these 22 pins before repair runs, and repair leaves those cells alone.
+Nothing is added on a clock net.
 
 Floorplan
 ---------

@@ -94,5 +94,9 @@ export POST_DETAIL_ROUTE_TCL = $(MVR_FLOW_DIR)/threshold_recovery.tcl
 export MVR_RECOVERY_MARGIN = 50
 
 # Final report
-# The platform gives M8 and M9 no resistance, which stops the drop analysis.
-export PRE_FINAL_REPORT_TCL = $(MVR_FLOW_DIR)/final_prepare.tcl
+# The stock drop analysis is left out by clearing the rails that it reads.
+# It takes every M9 strap node as a source and default activity, so its
+# figure means nothing here. Sign-off's IR check feeds each rail at the
+# bumps with the virus activity.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

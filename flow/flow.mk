@@ -110,14 +110,14 @@ $(MVR_RESULTS)/5_route.odb: $(MVR_HASH)/route.sha
 route: $(MVR_RESULTS)/5_route.odb
 
 # Final report and the GDS, streamed from the routed database
-$(MVR_RESULTS)/6_final.gds: $(MVR_RESULTS)/5_route.odb flow/final_prepare.tcl
+$(MVR_RESULTS)/6_final.gds: $(MVR_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
 final: $(MVR_RESULTS)/6_final.gds
 
 # Routed views for the project's own checks, of the database that is handed
-# off (HANDOFF_VARIANT: base for release 1.0's own, or an ECO's)
+# off (the flow variant HANDOFF_VARIANT)
 HANDOFF_VARIANT ?= base
 HANDOFF_RESULTS = $(MVR_BUILD)/results/asap7/mvr/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(MVR_BUILD)/final/$(HANDOFF_VARIANT)
