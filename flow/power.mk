@@ -10,8 +10,8 @@ POWER_DIR ?= $(MVR_BUILD)/power
 POWER_SPEF ?= $(MVR_VIEWS)/mvr.spef
 POWER_WORKLOAD_SAIF ?= $(ACTIVITY_DIR)/workload.saif
 POWER_VIRUS_SAIF ?= $(ACTIVITY_DIR)/virus.saif
-POWER_SIGNOFF_RUN ?= $(BUILD)/signoff/eco1
-POWER_SIGNOFF_CONFIG ?= $(ECO_CONFIG)
+POWER_SIGNOFF_RUN ?= $(BUILD)/signoff/full
+POWER_SIGNOFF_CONFIG ?= $(CONFIG)
 POWER_LIBS = $(ASAP7_SS_LIBS) $(SRAM_LIBS)
 
 # Power of every cell, with the clock gate of each register
@@ -77,7 +77,14 @@ GATE_NEW_ENABLES = $(foreach window,prev next,u_win_$(window).read_q u_win_$(win
   $(foreach bank,0 1 2 3,u_win_$(window).g_bank[$(bank)].u_bank.wdata_q u_win_$(window).g_bank[$(bank)].u_bank.addr_q)) \
   $(foreach memory,u_above u_field0 u_field1 u_field2,u_cand.$(memory).wdata_q u_cand.$(memory).addr_q)
 
-gate-list: $(POWER_TABLES)
+# The list comes from release 1.1's database, whose registers are clocked
+# whenever their unit is: on a gated netlist the report shows the gates at
+# work instead. Give POWER_DIR and the SAIFs of that database's report.
+gate-list:
+	test -f $(POWER_DIR)/workload_cells.tsv -a -f $(POWER_DIR)/virus_cells.tsv || \
+	  { echo "gate-list: no power tables of release 1.1's database in POWER_DIR=$(POWER_DIR)"; exit 1; }
+	grep -q 'ICGx1_ASAP7_75t_R .*clockgate' $(FINAL_NETLIST) 2>/dev/null && \
+	  { echo "gate-list: $(FINAL_NETLIST) already has the register-group gates"; exit 1; } || true
 	$(HOLD_DUTY) --gate-list flow/gated_registers.txt --min-hold $(GATE_MIN_HOLD) --min-width $(GATE_MIN_WIDTH) \
 	  --enabled $(GATE_NEW_ENABLES) > /dev/null
 
