@@ -207,7 +207,7 @@ layout-picture: $(FINAL_DEF)
 
 # Own checks of the first full pass, and the bad inputs that each must fail
 checks: check-reset check-reset-netlist check-scan check-cells check-skew check-floorplan-routed check-lanes check-random-start check-views \
-  check-handoff-sdc
+  check-handoff-sdc check-power-workload
 
 selftests: check-floorplan-selftest check-floorplan-wire-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest \
   check-views-selftest check-lanes-selftest check-random-start-selftest check-handoff-sdc-selftest check-power-workload-selftest
