@@ -256,17 +256,17 @@ the multiplexers did. The faults shown are below.
      - Before the tree every gate's clock pin and its flops share an ideal arrival, so the enable paths look a full period long in synthesis and placement. After the tree they lose the delay from the gate to its flops, and a failing path can then only be resized.
      - medium
      - The flow reads the constraints again after the tree with propagated clocks and repairs with them, and sign-off times every gate's enable at its own clock pin at SS and FF. The repairs aim at 45 ps of setup slack, which also covers the gates.
-     - sign-off slack setup and hold in both modes, clock-gating checks included (REPLACE_G3)
+     - sign-off slack setup and hold in both modes, clock-gating checks included and, in a session on run 27's layout, the worst enable of any gate: setup +111.9 ps at SS, hold +43.7 ps at FF
    * - G4
      - The tree builder's 60 ps bound leaves nothing for 5% OCV under the 80 ps skew limit: two port registers 60 ps apart on unshared branches of about 300 ps come to 87 ps with the derates.
      - medium
      - No change: the bound is on the tree as built, and the skew is measured afterwards. The main-domain spread is measured on the routed database at every corner, and sign-off times the port registers' skew with the derates.
-     - ``make check-skew`` and sign-off clocks (REPLACE_G4)
+     - ``make check-skew`` and sign-off clocks : run 27, a spread of 78.7, 47.9 and 36.3 ps at SS, TT and FF, and every port register within 16.0 ps of the mean at SS
    * - G5
      - The hold duties in the plan for the groups that gained a load enable are those of release 1.1, whose registers held when the data repeated. Behind a gate they hold only in the cycles without a load: ``read_q`` and the read stages load on every read, about 64% of the workload's cycles, and every read also loads each bank's ``addr_q``.
      - low
      - The plan now says so, and shows that these gates still pay at about a third of shut cycles. The report after the release gives their clocked share.
-     - ``make power-report`` on release 1.2's database (REPLACE_G5)
+     - ``make power-report`` on release 1.2's database : run 27, ``read_q`` and the read stages clocked in 64.7% of the workload's cycles, ``addr_q`` in 73.0%, ``wdata_q`` in 8.3%
    * - G6
      - A group under a unit gate could be credited with hold in cycles in which its unit gate is already shut, where its own gate saves nothing.
      - low
@@ -276,7 +276,7 @@ the multiplexers did. The faults shown are below.
      - Up to 32 flops behind one ICGx1, against leaf clusters of at most 30 sinks, with no slew figure for the gate's net.
      - low
      - The plan now says that the tree builder adds leaf buffers behind a gate where the clock slew needs them. Clock-pin slew is held by sign-off.
-     - sign-off clocks (clock-pin slew) and electrical (REPLACE_G7)
+     - sign-off clocks (clock-pin slew) and electrical : run 27, clock-pin slew at most 23.2 ps at TT against 60
    * - G8
      - "Reset forces every clock-gate enable on" contradicted the gates of registers without a reset, which may stay shut in reset.
      - low

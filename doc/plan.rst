@@ -481,6 +481,14 @@ behind one gate. The gate sits beside its flops and drives them directly
 or through the few leaf buffers that the tree builder adds for the clock
 slew.
 
+The list holds 91 groups of 5,703 bits. Synthesis gates 60 of them, 5,034
+bits, with 179 gates, so the block has 201 clock gates with the RTL's 22.
+The smallest group gated has 8 bits (for example the address register of
+each SRAM wrapper). The other 31 groups keep their multiplexers, because
+synthesis finds their enable late or untimed, for example where it comes
+from an input port (the skid buffers ``entry_q``, the field memories' write
+data) or crosses from ``pclk`` (``u_regs``).
+
 Release 1.1's RTL gave some wide groups no load enable although they hold
 in most cycles, so synthesis could not see when they hold. These now load
 only when their value is used:
@@ -511,12 +519,13 @@ only when their value is used:
 
 The hold duties in the table are those of release 1.1, whose registers
 loaded in every cycle and held their value when the data repeated. A gate
-can only save the cycles without a load: 132 window reads in a slot of
-at least 205 cycles load ``read_q`` and the read stages in about 64% of the
-workload's cycles, and every read also loads each bank's ``addr_q``, so
-those gates are shut in only about a third of the cycles (design review G5).
-They still pay, because a gate of 9 or more bits pays from about 15% of
-shut cycles.
+can only save the cycles without a load: 132 window reads in a slot of 205
+cycles load ``read_q`` and the read stages in 64.7% of the workload's
+cycles, and every read also loads each bank's ``addr_q`` (73.0%), so those
+gates are shut in only about a third of the cycles (design review G5, run
+27). They still pay, because a gate of 9 or more bits pays from about 15%
+of shut cycles. The write data registers are clocked in 8.3% of the
+cycles.
 
 A macro samples its address and data only in its own access cycles, since
 its clock is gated on ``ce_q``, and every reader of the window read path

@@ -213,13 +213,127 @@ the commit named.
      - 57,831
      - 9,026
      - ``012-eco1.rst``
+   * - 18
+     - 6914fcc (working tree)
+     - routed, trial: every enable gated from 4 bits
+     - +27.7
+     - 0
+     - +8.8
+     - -
+     - -
+     - -
+     - -
+     - ``013-release12.rst``
+   * - 19
+     - 6914fcc (working tree)
+     - routed, trial: 8 to 32 bits a gate, repairs aim at 45 ps
+     - +69.5
+     - 0
+     - +8.1
+     - -
+     - -
+     - -
+     - -
+     - ``013-release12.rst``
+   * - 20
+     - 6914fcc (working tree)
+     - routed, trial: fuller leaf clusters
+     - +63.1
+     - 0
+     - +7.9
+     - -
+     - -
+     - -
+     - -
+     - ``013-release12.rst``
+   * - 21
+     - 8666c75 (working tree)
+     - routed, trial: new load enables and the report's list, 179 gates
+     - +62.6
+     - 0
+     - +8.2
+     - -
+     - -
+     - -
+     - -
+     - ``013-release12.rst``
+   * - 22
+     - 8666c75 (working tree)
+     - routed, trial: threshold recovery
+     - +53.3
+     - 0
+     - +8.2
+     - -
+     - -
+     - -
+     - -
+     - ``013-release12.rst``
+   * - 23
+     - 8666c75 (working tree)
+     - routed, trial: the builder's own clusters, port skew missed
+     - +52.2
+     - 0
+     - +10.2
+     - -
+     - -
+     - -
+     - -
+     - ``013-release12.rst``
+   * - 24
+     - 8666c75 (working tree)
+     - routed, trial: port registers moved at the tree, port skew missed
+     - +50.5
+     - 0
+     - +9.6
+     - -
+     - -
+     - -
+     - -
+     - ``013-release12.rst``
+   * - 25
+     - 6914fcc (tree 8da6f89)
+     - routed, trial: scan_en timed by the flow on release 1.1's RTL
+     - +40.5
+     - 0
+     - +7.6
+     - -
+     - -
+     - 58,304
+     - -
+     - ``013-release12.rst``
+   * - 26
+     - 8666c75 (tree 541cf8b)
+     - routed, trial of the release
+     - +49.9
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 53,181
+     - 8,656
+     - ``013-release12.rst``
+   * - 27
+     - 8666c75 (tree 541cf8b)
+     - release 1.2: make signoff from an empty build folder, PASS
+     - +49.9
+     - 0
+     - +9.6
+     - 1
+     - 0
+     - 53,181
+     - 8,656
+     - ``013-release12.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
 full sign-off of each configuration (run 17), which sign-off's record check
-compares later runs against. From run 14 on, the hold column is the worst
-hold at FF over both modes, ``scan_en`` included, and
-overflow is that of release 1.0's global route, which the ECO's incremental
-routing leaves alone. The hand-off views and the virus stimulus of a rebuild on 4 cores
+compares later runs against; from run 27 on its ``mvr`` rows are release
+1.2's, and its ``mvr_eco1`` rows stay those of release 1.1's ECO
+configuration, which left main with release 1.2. From run 14 on, the hold
+column is the worst hold at FF over both modes, ``scan_en`` included. In
+runs 14 to 17 overflow is that of release 1.0's global route, which the
+ECO's incremental routing leaves alone. Runs 18 to 26 were judged by
+``signoff run --only slack,power`` or by the own checks, and a dash marks a
+figure that was not read. The hand-off views and the virus stimulus of a rebuild on 4 cores
 are in ``009-virus-and-views.rst``. From run 12 on, the RTL carries the
 assertions beside the SRAM clock gates, which leave the netlist unchanged.

@@ -1,18 +1,18 @@
 name,figure,value
 mvr,bench_cycles_per_vector,205
-mvr,cell_area_um2,8992.3
+mvr,cell_area_um2,8655.65
 mvr,core_area_um2,31296.8
 mvr,die_area_um2,32087.7
-mvr,excepted_endpoints,512
-mvr,exceptions,14
-mvr,hold_slack_ns,0.008682
+mvr,excepted_endpoints,516
+mvr,exceptions,13
+mvr,hold_slack_ns,0.009637
 mvr,max_delays_ns,0.8417
 mvr,period_ns,0.8417
-mvr,power_mw,56.8688
-mvr,setup_slack_ns,0.069986
-mvr,synth_cells,50246
-mvr,timed_endpoints,48767
-mvr,wire_length_um,329541
+mvr,power_mw,51.5487
+mvr,setup_slack_ns,0.049932
+mvr,synth_cells,45355
+mvr,timed_endpoints,61182
+mvr,wire_length_um,314957
 mvr_eco1,bench_cycles_per_vector,205
 mvr_eco1,cell_area_um2,9025.66
 mvr_eco1,core_area_um2,31296.8
