@@ -9,17 +9,14 @@ what the chip level must provide and what it can rely on. What is seen at the
 ports, registers and resets is specified in the interface specification, and
 the floorplan and power grid are derived in the design plan.
 
-The block is handed off as release 1.1: release 1.0's routed database with
-ECO 1, which times ``scan_en`` in scan shift and adds 340 delay cells and
-buffers on its tree (runs/012). ``make views`` writes the views from the ECO
-database. The figures of ``scan_en`` and of the hand-off SDC come from run 17,
-the sign-off of release 1.1 (commit 9cb5424, folder ``eco1``). Every other
-figure comes from run 12, release 1.0's database with the power mesh between
-the bump groups (commit b9508f9, folders ``pdn1`` and ``pdn1_drc``, record
-``runs/010-ir-hotspots.rst``), unless its line names another source. ECO 1
-moved none of those figures by more than one unit of its last digit as
-given here (runs/012, Run 17). Pins, bumps, the keep-out and the scan chains are the same as in
-run 11 (commit 7365c8e, folder ``full2``). Each figure is given once below.
+The block is handed off as release 1.2, which gates register groups by
+synthesis, loads the SRAM wrappers' access registers and the window read
+path only when their value is used, and times ``scan_en`` in the layout
+itself (runs/013-release12.rst). Every figure here comes from run 27, the
+sign-off of release 1.2 from an empty build folder at commit 541cf8b
+(folder ``full``), and the own checks on the same build, unless its line
+names another source. Pins, bumps, the keep-out and the scan chains are the
+same as in release 1.1. Each figure is given once below.
 
 Hand-off views
 --------------
@@ -90,8 +87,8 @@ arrival (see Clocks), named in the file, and that register differs between
 corners, so each mode has one file a corner. Read the file of the corner
 that is timed. ``make check-handoff-sdc`` times each mode at SS and FF in a
 fresh session from these files alone and compares the worst setup and hold
-slack with sign-off's. On the ECO 1 database every pair agreed to within
-0.01 ps (runs/012).
+slack with sign-off's. On release 1.2's database every pair agreed to
+within 0.01 ps.
 
 Power-virus stimulus
 --------------------
@@ -250,23 +247,26 @@ SRAMs is an estimate (see Estimates).
      - Current (mA)
      - Per bump, VDD and VSS (mA)
    * - power virus, whole block (estimate)
-     - 56.87
-     - 90.3
-     - 6.9, 9.0
+     - 51.55
+     - 81.8
+     - 6.3, 8.2
    * - of it, the twelve SRAMs (estimate)
-     - 36.15
+     - 36.14
      - 57.4
      -
    * - of it, standard cells
-     - 20.72
-     - 32.9
+     - 15.41
+     - 24.5
      -
    * - 1.25 times the virus, which sizes the grid (estimate)
-     - 71.09
-     - 112.8
-     - 8.7, 11.3
+     - 64.44
+     - 102.3
+     - 7.9, 10.2
 
-Of the virus power, 3.81 mW is in the clock network and 1.93 mW is leakage.
+Of the virus power, 3.47 mW is in the clock network, clock gates included,
+and 1.79 mW is leakage, 1.55 mW of it the SRAMs'. Release 1.1 drew 56.87 mW
+(90.3 mA). The cells draw 14.82 mW at the sustained workload (``make
+power-report``).
 Sign-off computes power on the virus activity only. ``make virus-figures``
 computes both runs the same way, with the SRAMs at their Liberty power
 (runs/009, on the netlist of run 11): 40.35 mW for the virus against
@@ -277,11 +277,11 @@ so the virus current at the specified SRAM power is the figure to plan the
 chip's supply for.
 
 The block's own static drop at the virus, with ideal supplies at its bumps,
-is 10.33 mV (1.64%) on VSS and 8.31 mV (1.32%) on VDD. The limit is 3% per
+is 9.82 mV (1.56%) on VSS and 7.65 mV (1.21%) on VDD. The limit is 3% per
 rail (18.9 mV) at 1.25 times the virus, and the drops of the chip and the
-block add. At 1.25 times the virus the block drops 12.91 mV on VSS and
-10.39 mV on VDD, so the chip's own drop up to the bumps must stay within
-5.99 mV on VSS and 8.51 mV on VDD at that current.
+block add. At 1.25 times the virus the block drops 12.28 mV on VSS and
+9.56 mV on VDD, so the chip's own drop up to the bumps must stay within
+6.62 mV on VSS and 9.34 mV on VDD at that current.
 
 Clocks
 ------
@@ -303,17 +303,21 @@ that is, the block's insertion delay after the clock at its pin.
    * - ``clk``
      - 841.7 ps (1.188 GHz)
      - 10 ns
-     - 313.0, 219.7, 166.7 ps
-     - one tree for every register and SRAM, 16 clock gates
+     - 294.4, 207.8, 159.2 ps
+     - one tree for every register and SRAM, 195 clock gates
    * - ``pclk``
      - 10 ns (100 MHz)
      - 10 ns
-     - 180.8, 124.1, 92.3 ps
+     - 144.4, 100.2, 75.5 ps
      - asynchronous to ``clk``, every crossing is a synchronized handshake, 6 clock gates
 
-The port registers of ``clk`` lie within 14.4 ps of their mean arrival at
-SS. Over all ``clk`` registers the insertion delay is 326.7 to 381.0 ps at
-SS, a skew of 54.3 ps (``make check-skew``). The Liberty views carry the
+The port registers of ``clk`` lie within 16.0 ps of their mean arrival at
+SS. Over all ``clk`` registers and SRAMs the insertion delay is 293.4 to
+372.0 ps at SS, a skew of 78.7 ps (``make check-skew``). Of the ``clk``
+gates, 179 are register-group gates that synthesis added, each beside its
+flops with its test enable on ``scan_en``, and 16 are the RTL's. Every
+gate of the RTL, and every gate whose registers have a reset, is open in
+reset. The Liberty views carry the
 insertion delay in their arcs, with the source latency set to 0.
 
 Port budgets
@@ -402,6 +406,12 @@ beat of the same frame (interface specification, Resets). While ``scan_en``
 is high, both synchronizers hold their clears off and their outputs inactive,
 so neither reset acts during a scan shift.
 
+A reset of one domain clears that domain's handshake outputs at its
+assertion, at any time in the cycle. A partner that samples ``prev_tready``,
+``next_tready``, ``field_tready``, ``vec_tvalid`` or ``pready`` must take
+that fall as asynchronous: reset it together with the block, or count the
+transfer of that cycle as lost (design review G2).
+
 Scan
 ----
 
@@ -435,9 +445,9 @@ the chain order to ``build/mvr/results/asap7/mvr/base/scan_chains.txt``.
    15, ``clk``, 722, 176.172, 183.180
    16, ``pclk``, 261, 150.636, 155.724
 
-``scan_en`` drives a tree of buffers and inverters with 11,851 loads: the
-scan enable of 11,807 scan flops, both select inputs of the nine scan
-multiplexers, the test enable of the 22 clock gates, and four gates that
+``scan_en`` drives a tree of 1,049 buffers and inverters with 12,030 loads:
+the scan enable of 11,807 scan flops, both select inputs of the nine scan
+multiplexers, the test enable of the 201 clock gates, and four gates that
 hold the synchronized resets inactive while ``scan_en`` is high. The
 functional mode holds it at 0. Scan shift times it as a port:
 
@@ -461,17 +471,19 @@ are apart at the pins, ``scan_en`` must change no earlier than the later
 edge and no later than 5.5 ns after the earlier one. ``rst_n`` and
 ``presetn`` must stay high while ``scan_en`` changes, because a reset
 released by ``scan_en`` would clear a chain flop in the middle of a shift
-edge. The hand-off SDC of the shift mode carries these delays.
+edge. Every pattern must also load 1 into both stages of both reset
+synchronizers: a 0 there asserts the nine asynchronous clears when
+``scan_en`` falls, and their flops then change through the clear arc,
+which no mode times, racing the capture edge (design review G1). The
+hand-off SDC of the shift mode carries these delays.
 
 The layout times ``scan_en`` the same way, and its hold repair pads the
-early branches of the tree at the slow and fast corner together. On the
-layout built at commit 83af072, sign-off's shift mode (``--only slack``)
-passes setup and hold at SS, TT and FF. Timed on sign-off's extracted
-layout with the shift constraints, the worst ``scan_en`` hold is +92.5 ps at
-SS and +45.0 ps at FF, and its setup has over 3.8 ns to spare. The latest
-load is reached 757 ps after the pin at SS and the earliest 277 ps
-(``make scan-enable-report``). No whole sign-off run has been made on that
-layout yet.
+early branches of the tree at the slow and fast corner together, so no
+stage after the layout touches it. In run 27 every shift-mode check passes
+at SS, TT and FF (worst hold +14.8 ps at SS and +9.6 ps at FF over both
+modes), and setup in shift has +409.1 ps at SS. The latest load is reached
+743.7 ps after the pin at SS and the earliest 242.3 ps (``make
+scan-enable-report``).
 
 Estimates
 ---------
@@ -486,7 +498,7 @@ estimates until better ones exist:
   characterized model. The power, the supply currents and the IR drop above
   depend on it.
 - The DRC deck ran on 69 of the die's 345 windows, which sign-off draws.
-  50,467 markers lie in 16 rules that stock blocks break too and are not
+  51,492 markers lie in 15 rules that stock blocks break too and are not
   judged.
 - ASAP7 has no LVS device deck. Sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no devices, and took the SRAMs as their LEF
@@ -505,7 +517,7 @@ No row stands in ``signoff/pending``. These rows of ``tb/pending`` are open:
    * - ``mutant_read_valid_reset``
      - a lost reset of the window read valid bits survives, because no legal input shows it
    * - ``mutant_bank_clock_enable``
-     - a window bank clock gate stuck on survives sign-off's mutant runs, which read the RTL without assertions; the assertion beside the gate fails on it in every bench run
+     - a window bank clock gate stuck on, kept from release 1.1; release 1.2's draw did not take it, and draws ``ce_q`` stuck at 1 in the field memory wrapper instead, which survives with no row of its own because the pending list is locked with the testbench
    * - ``mutant_final_last_enable``
      - a changed load enable of ``final_last`` in select survives, because the value it holds is the same
    * - ``virus_read_duty``
