@@ -775,9 +775,14 @@ delay, comes nearest the mean arrival at the registers. Skew is bounded at
 
 The register-group gates are leaves of the main tree, and each drives its
 own small tree of up to 32 flops. The tree builder balances those branches
-against the free ones. Leaf buffers drew three quarters of the tree's power
-at the virus, so the leaf clusters are filled up to 30 sinks within 60 um,
-which needs fewer of them for the same flops.
+against the free ones with its own leaf clusters. Fuller clusters (30 sinks
+within 60 um) saved 0.16 mW of the tree's power at the virus but widened
+the spread at SS to 77.6 ps, so they were left out (runs/013-release12.rst,
+run 20). After the tree, a port register more than 20 ps from the
+registers' mean arrival on a free leaf moves to the tree net within 40 um
+whose arrival comes nearest the mean. The estimates after the tree can
+misjudge the routed arrivals, and in release 1.2 no register needed the
+move.
 
 Port budgets count from the mean clock arrival at the port registers, so
 they follow the built tree. Timing repair after the tree reads the
