@@ -180,7 +180,8 @@ Scan enable timing (ECO 1)
 ECO 1 changed how ``scan_en`` is constrained in scan shift and put delay on
 the early branches of its tree (doc/plan.rst, Scan enable timing), so that
 section was reviewed in the same way, from the statement of work and the
-plan alone.
+plan alone. Release 1.2 retired the ECO stage, and the layout now closes
+``scan_en`` itself, so rows E1 to E5 stand as the record of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,11 @@ path of a gate early in the tree. Worked through, the first two held: the
 reset is a term of every enable whose registers have a reset, so the gate
 opens for the reset edge, and ``scan_en`` opens every gate through its test
 enable in shift, after which the gates follow their functional enables as
-the multiplexers did. The faults shown are below.
+the multiplexers did. The faults shown are below. The review read the
+plan before run 25, whose two details of the layout's ``scan_en`` repair
+(a maximum input delay of 0 in the layout's constraints, and delay cells in
+front of the scan multiplexers' selects and the reset hold gates) entered
+the plan afterwards and were not reviewed.
 
 .. list-table::
    :header-rows: 1
