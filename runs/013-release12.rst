@@ -374,6 +374,20 @@ held enabled then writes its last write data to its last address, or
 re-reads its last address, in every idle cycle, which no port shows. The
 testbench is locked for this release, so that survivor has no new test.
 
+Release
+-------
+
+``signoff run signoff/mvr.toml --release -D build=...`` on run 27's build,
+from the repository at commit 16548c6, which differs from 541cf8b only in
+the Makefile's ``checks`` list, documents and ``runs/signoff.csv``, ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 is commit 16548c6. Release 1.1 stays commit 9904ed1, which
+builds and judges its own database with its own ``make signoff``.
+
 Not checked
 -----------
 

@@ -314,7 +314,7 @@ the commit named.
      - ``013-release12.rst``
    * - 27
      - 8666c75 (tree 541cf8b)
-     - release 1.2: make signoff from an empty build folder, PASS
+     - release 1.2: make signoff from an empty build folder, PASS; --release at 16548c6, PASS
      - +49.9
      - 0
      - +9.6

@@ -29,7 +29,10 @@ threshold after routing, and the flow times `scan_en` itself, so no ECO
 stage is needed (runs/013-release12.rst, doc/plan.rst, Clock gating). One
 `make signoff` from a clean checkout of commit 541cf8b with an empty build
 folder gave **SIGNOFF PASS** on `signoff/mvr.toml` (27 passed, with
-`--record`) and every own check passed (run 27). `signoff run signoff/mvr.toml --release` on that build then gave the result recorded in runs/013-release12.rst (Release).
+`--record`) and every own check passed (run 27). `signoff run signoff/mvr.toml --release` on that
+build at commit 16548c6 then gave **SIGNOFF PASS** (29 passed, the lock and
+record checks included), and **release 1.2 is commit 16548c6**
+(runs/013-release12.rst). Later commits change only documents.
 
 Release 1.1 (commit 9904ed1, runs/012-eco1.rst) is release 1.0's database
 with ECO 1. Its RTL, constraints, flow, ECO stage and sign-off
