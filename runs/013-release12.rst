@@ -112,7 +112,7 @@ the project's own checks.
 * Run 19 put 8 to 32 bits behind a gate (197 gates), let layout resize
   gates and had the repairs aim at 45 ps: 53.47 mW, setup +69.5 ps.
 * Run 20 filled leaf clusters up to 30 sinks: clock tree 3.35 mW, 53.36 mW.
-  laypnr's ``repair_timing -recover_power`` in the same run changed no cell
+  the router's own ``repair_timing -recover_power`` in the same run changed no cell
   (tools/README.rst).
 * Run 21 added the RTL's new load enables and the report's list: 179 gates,
   51.76 mW, setup +62.6 ps.
