@@ -115,62 +115,40 @@ proc ::mvr_is_register {inst} {
   regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
 
-# Registers that the stream inputs reach through logic
-set port_registers [dict create]
-set front {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [regexp {^(prev_t|next_t|field_t|vec_tready)} [$bterm getName]]} {
-    lappend front [$bterm getNet]
+# Registers that the stream inputs reach through logic, and those that reach
+# the stream outputs, walking against the signal from the outputs
+proc ::mvr_port_registers {block direction pattern registers} {
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq $direction && [regexp $pattern [$bterm getName]]} {
+      lappend front [$bterm getNet]
+    }
   }
-}
-set seen [dict create]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[::mvr_is_register $inst]} {
-        dict set port_registers [$inst getName] $inst
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+  set seen [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[::mvr_is_register $inst]} {
+          dict set registers [$inst getName] $inst
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach pin [$inst getITerms] {
+            set onward [expr {$direction eq "INPUT" ? [$pin isOutputSignal] : [$pin isInputSignal]}]
+            if {$onward && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+          }
         }
       }
     }
+    set front $next
   }
-  set front $next
+  return $registers
 }
-
-# Registers that reach the stream outputs through logic
-set front {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "OUTPUT" && [regexp {^(prev_tready|next_tready|field_tready|vec_t)} [$bterm getName]]} {
-    lappend front [$bterm getNet]
-  }
-}
-set seen [dict create]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[::mvr_is_register $inst]} {
-        dict set port_registers [$inst getName] $inst
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-        }
-      }
-    }
-  }
-  set front $next
-}
+set port_registers [::mvr_port_registers $block INPUT {^(prev_t|next_t|field_t|vec_tready)} [dict create]]
+set port_registers [::mvr_port_registers $block OUTPUT {^(prev_tready|next_tready|field_tready|vec_t)} $port_registers]
 
 set port_clock_pins {}
 dict for {name inst} $port_registers {
