@@ -46,6 +46,25 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 set mean [expr {$sum / $count}]
 
+# The tree net within reach (um) whose arrival, plus the delay behind it,
+# comes nearest the registers' mean, weighing the wire to it at 0.25 ps/um;
+# none if no net beats the cost given
+proc ::mvr_nearest_net {tree mean x0 y0 delay reach best_cost} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach candidate $tree {
+    lassign $candidate net arrival x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance > $reach} continue
+    set cost [expr {abs($arrival + $delay - $mean) + 0.25 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # SRAM clock gates
 # Each SRAM's clock gate moves beside the macro's clock pin, two sizes up,
 # and takes its clock from the tree net whose arrival, plus the gate's own
@@ -81,18 +100,7 @@ foreach entry $::mvr_sram_clocks {
   set clock_pin [$gate findITerm CLK]
   set delay [expr {[::mvr_rise [$sram getName]/clk] - [::mvr_rise [$gate getName]/CLK]}]
   lassign [$gate getLocation] gate_x gate_y
-  set best ""
-  set best_cost 1e9
-  foreach candidate $tree {
-    lassign $candidate net arrival x y
-    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-    if {$distance > 80} continue
-    set cost [expr {abs($arrival + $delay - $mean) + 0.25 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
+  set best [::mvr_nearest_net $tree $mean $gate_x $gate_y $delay 80 1e9]
   if {$best ne ""} {
     $clock_pin disconnect
     $clock_pin connect $best
@@ -165,18 +173,7 @@ foreach pin $port_clock_pins {
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   lassign [[$iterm getInst] getLocation] x0 y0
-  set best ""
-  set best_cost [expr {abs($arrival - $mean)}]
-  foreach candidate $tree {
-    lassign $candidate net net_arrival x y
-    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    if {$distance > 40} continue
-    set cost [expr {abs($net_arrival - $mean) + 0.25 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
+  set best [::mvr_nearest_net $tree $mean $x0 $y0 0 40 [expr {abs($arrival - $mean)}]]
   if {$best ne ""} {
     $iterm disconnect
     $iterm connect $best

@@ -388,8 +388,9 @@ the Makefile's ``checks`` list, documents and ``runs/signoff.csv``, ended::
 Release 1.2 is commit 16548c6. Release 1.1 stays commit 9904ed1, which
 builds and judges its own database with its own ``make signoff``. After the
 release, the two walks that find the port registers after the tree became
-one procedure (``flow/cts_finish.tcl``); the flow rebuilt from that commit
-gives a DEF and netlist byte for byte equal to run 27's.
+one procedure, and the SRAM gates and the port registers share one search
+for the nearest tree net (``flow/cts_finish.tcl``). The flow rebuilt after
+each of these gives a DEF and netlist byte for byte equal to run 27's.
 
 Not checked
 -----------
