@@ -1,13 +1,18 @@
 # Barite-MVR build: simulation, synthesis, layout, hand-off views and sign-off
 
 BUILD ?= build
+
+# The database is built at 1.4256 GHz (4K144). The constraints of both rates
+# judge it, so every reader of constraints/ is given the main clock's period
+# in ps, and the rules that read them at 1.188 GHz set their own.
+export MVR_CLK_PERIOD ?= 701.4
 CONFIG := signoff/mvr.toml
 SIGNOFF ?= signoff
 JOBS ?= 4
 CHECKS_DIR ?= $(abspath $(BUILD))/checks
 export TMPDIR ?= /tmp
 
-.PHONY: all ci signoff signoff-ci early checks selftests pending clean
+.PHONY: all ci signoff signoff-ci signoff-ci-4k144 early checks selftests pending clean
 .PHONY: check-cells check-cells-selftest check-skew check-skew-selftest check-lanes check-lanes-selftest
 .PHONY: check-floorplan check-floorplan-routed check-floorplan-selftest check-floorplan-wire-selftest
 .PHONY: check-views check-views-selftest virus-figures
@@ -35,10 +40,16 @@ include flow/power.mk
 # the RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: signoff-ci ci-flow early check-floorplan selftests
+ci: signoff-ci signoff-ci-4k144 ci-flow early check-floorplan selftests
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# The 4K144 configuration judges the same sources, so CI checks its lock alone.
+CONFIG_4K144 := signoff/mvr_4k144.toml
+
+signoff-ci-4k144:
+	$(SIGNOFF) run $(CONFIG_4K144) --only lock --out $(BUILD)/signoff/ci_4k144
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -1,7 +1,11 @@
 # mvr layout constraints: functional timing with the scan ports live (times in ps, loads in fF)
 
 # Clocks
-create_clock -name clk -period 841.7 [get_ports clk]
+# The main clock's period comes from the rate: 841.7 ps at 1.188 GHz (4K120)
+# or 701.4 ps at 1.4256 GHz (4K144). Every reader of these constraints sets
+# MVR_CLK_PERIOD, and a missing value stops the read.
+set clk_period $::env(MVR_CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -59,7 +63,7 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 # synchronizers, which release on the clock. The delay from the pin to every
 # clear is bounded to one main clock period, and removal is the
 # synchronizer's job.
-set_max_delay 841.7 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
@@ -69,8 +73,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # The bounds also take scan_en launched on one clock at the other's loads.
 # Its hold there is the same check as from the load's own clock, because
 # both of its input delays count from time 0 at the pins.
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -79,9 +83,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # tighter than the 10 ns shift, so that hold is repaired on the shift paths.
 set main_scan_in [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
 set main_scan_out [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
-set_input_delay {*}$main -max 420.85 $main_scan_in
+set_input_delay {*}$main -max [expr {$clk_period / 2}] $main_scan_in
 set_input_delay {*}$main -min 0 $main_scan_in
-set_output_delay {*}$main -max 420.85 $main_scan_out
+set_output_delay {*}$main -max [expr {$clk_period / 2}] $main_scan_out
 set_output_delay {*}$main -min 0 $main_scan_out
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
@@ -93,7 +97,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # hold repair delays the early branches of its tree against the insertion
 # delay of either clock. The shift mode's 5.5 ns max can't be met in the
 # functional clk period, and the crossing bounds above hold scan_en launched
-# on one clock at the other's loads to 841.7 ps from the pin without the
+# on one clock at the other's loads to one period from the pin without the
 # capture latency. The max is 0 so that the tree and its hold cells get all
 # of that. With 200 ps, setup repair sped the tree up against hold repair,
 # and scan_en missed hold at SS after routing.

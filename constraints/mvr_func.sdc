@@ -1,7 +1,11 @@
 # mvr functional mode (times in ps, loads in fF)
 
 # Clocks
-create_clock -name clk -period 841.7 [get_ports clk]
+# The main clock's period comes from the rate: 841.7 ps at 1.188 GHz (4K120)
+# or 701.4 ps at 1.4256 GHz (4K144). Every reader of these constraints sets
+# MVR_CLK_PERIOD, and a missing value stops the read.
+set clk_period $::env(MVR_CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -64,15 +68,15 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 # synchronizers, which release on the clock. The delay from the pin to every
 # clear is bounded to one main clock period, and removal is the
 # synchronizer's job.
-set_max_delay 841.7 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # The clocks are asynchronous. Every crossing is a request or acknowledge level
 # into a two-flop synchronizer, or data held stable around that handshake, so
 # the delay is bounded to one main clock period and hold is not checked.
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -81,9 +85,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # half a period of its chain's clock each side, as in the layout.
 set main_scan_in [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
 set main_scan_out [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
-set_input_delay {*}$main -max 420.85 $main_scan_in
+set_input_delay {*}$main -max [expr {$clk_period / 2}] $main_scan_in
 set_input_delay {*}$main -min 0 $main_scan_in
-set_output_delay {*}$main -max 420.85 $main_scan_out
+set_output_delay {*}$main -max [expr {$clk_period / 2}] $main_scan_out
 set_output_delay {*}$main -min 0 $main_scan_out
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]

@@ -52,13 +52,16 @@ set_input_delay -clock pclk -min 0 -add_delay [get_ports scan_en]
 set_input_delay -clock pclk -max 5500 -add_delay [get_ports scan_en]
 
 # Resets
+# The bounds here and on the crossings are one functional period of the main
+# clock at the rate (MVR_CLK_PERIOD, in ps).
+set clk_period $::env(MVR_CLK_PERIOD)
 set_input_delay {*}$main 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
 # rst_n and presetn are asynchronous to both clocks and reach only their reset
 # synchronizers, which release on the clock. The delay from the pin to every
 # clear is bounded to one main clock period, and removal is the
 # synchronizer's job.
-set_max_delay 841.7 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
@@ -66,7 +69,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # handshakes, bounded as in functional mode and without a hold check. The
 # bounds start at the registers, because scan_en, launched on either clock,
 # is timed in full at the loads of both.
-set_max_delay 841.7 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
-set_max_delay 841.7 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
 set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]

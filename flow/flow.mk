@@ -42,7 +42,7 @@ mvr-force:
 
 # Synthesis
 $(MVR_HASH)/synth.sha: mvr-force
-	$(call mvr_stamp,synth,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SYNTH_SDC) $(SYNTH_GATED_GROUPS),$(RTL_FILES) $(SYNTH_DONT_USE) $(SYNTH_GATE_MIN_BITS) $(SYNTH_GATE_MAX_BITS))
+	$(call mvr_stamp,synth,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SYNTH_SDC) $(SYNTH_GATED_GROUPS),$(RTL_FILES) $(SYNTH_DONT_USE) $(SYNTH_GATE_MIN_BITS) $(SYNTH_GATE_MAX_BITS) $(MVR_CLK_PERIOD))
 
 $(SYNTH_DIR)/mvr.v: $(MVR_HASH)/synth.sha
 	rm -rf $(SYNTH_DIR)
@@ -62,7 +62,7 @@ synth: $(MVR_RESULTS)/1_synth.odb
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_keepout.tcl
 
 $(MVR_HASH)/floorplan.sha: $(MVR_RESULTS)/1_synth.odb mvr-force
-	$(call mvr_stamp,floorplan,$(MVR_RESULTS)/1_2_yosys.v $(MVR_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_INPUTS),$(MVR_DONT_USE))
+	$(call mvr_stamp,floorplan,$(MVR_RESULTS)/1_2_yosys.v $(MVR_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_INPUTS),$(MVR_DONT_USE) $(MVR_CLK_PERIOD))
 
 $(MVR_RESULTS)/2_floorplan.odb: $(MVR_HASH)/floorplan.sha
 	$(ORFS) do-floorplan
@@ -74,7 +74,7 @@ floorplan: $(MVR_RESULTS)/2_floorplan.odb
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
 
 $(MVR_HASH)/place.sha: $(MVR_RESULTS)/2_floorplan.odb mvr-force
-	$(call mvr_stamp,place,$(MVR_RESULTS)/2_floorplan.odb $(MVR_RESULTS)/2_floorplan.sdc $(PLACE_INPUTS),$(MVR_DONT_USE))
+	$(call mvr_stamp,place,$(MVR_RESULTS)/2_floorplan.odb $(MVR_RESULTS)/2_floorplan.sdc $(PLACE_INPUTS),$(MVR_DONT_USE) $(MVR_CLK_PERIOD))
 
 $(MVR_RESULTS)/3_place.odb: $(MVR_HASH)/place.sha
 	$(ORFS) do-place
@@ -93,7 +93,7 @@ place: $(PLACED_DEF)
 
 # Clock tree
 $(MVR_HASH)/cts.sha: $(MVR_RESULTS)/3_place.odb mvr-force
-	$(call mvr_stamp,cts,$(MVR_RESULTS)/3_place.odb $(MVR_RESULTS)/3_place.sdc flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/mvr_flow.sdc $(TOOLS_DIR)/tools.mk,$(MVR_DONT_USE))
+	$(call mvr_stamp,cts,$(MVR_RESULTS)/3_place.odb $(MVR_RESULTS)/3_place.sdc flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/mvr_flow.sdc $(TOOLS_DIR)/tools.mk,$(MVR_DONT_USE) $(MVR_CLK_PERIOD))
 
 $(MVR_RESULTS)/4_cts.odb: $(MVR_HASH)/cts.sha
 	$(ORFS) do-cts
@@ -102,7 +102,7 @@ cts: $(MVR_RESULTS)/4_cts.odb
 
 # Global and detailed routing, fill
 $(MVR_HASH)/route.sha: $(MVR_RESULTS)/4_cts.odb mvr-force
-	$(call mvr_stamp,route,$(MVR_RESULTS)/4_cts.odb $(MVR_RESULTS)/4_cts.sdc flow/config.mk flow/port_buffers.tcl flow/threshold_recovery.tcl $(TOOLS_DIR)/tools.mk,$(MVR_DONT_USE))
+	$(call mvr_stamp,route,$(MVR_RESULTS)/4_cts.odb $(MVR_RESULTS)/4_cts.sdc flow/config.mk flow/port_buffers.tcl flow/threshold_recovery.tcl $(TOOLS_DIR)/tools.mk,$(MVR_DONT_USE) $(MVR_CLK_PERIOD))
 
 $(MVR_RESULTS)/5_route.odb: $(MVR_HASH)/route.sha
 	$(ORFS) do-route
