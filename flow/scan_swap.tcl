@@ -69,12 +69,33 @@ foreach inst $cleared {
 # Test enables of the clock gates that synthesis added
 # Synthesis ties them low. On scan_en every gate is open in shift, so each
 # flop behind one still shifts.
+# Repair at the floorplan may already have buffered scan_en to some of them,
+# by buffers or by pairs of inverters.
+proc ::mvr_buffered_from {net root} {
+  set inverted 0
+  while {$net ne "NULL" && $net ne $root} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net eq $root && !$inverted}]
+}
+
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set test_enable [$inst findITerm SE]
   set net [$test_enable getNet]
-  if {$net eq $scan_en} continue
+  if {[::mvr_buffered_from $net $scan_en]} continue
   set tied 0
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
