@@ -158,6 +158,23 @@ scan-enable-report:
 	  grep -E '^(scan_en|load|clock gate|scan |other|  [A-Za-z_]|SCAN ENABLE)' $(CHECKS_DIR)/scan_enable.txt; \
 	  echo "report with paths: $(CHECKS_DIR)/scan_enable.txt"; exit $$status
 
+# Setup endpoints by unit and path group, and the worst paths in full, on
+# the routed netlist and SS parasitics of a sign-off run, at the rate of
+# MVR_CLK_PERIOD. TIMING_SLACK_MAX lists endpoints up to that slack in ps.
+TIMING_RUN ?= $(BUILD)/signoff/full
+TIMING_SLACK_MAX ?= 0
+TIMING_DIR ?= $(CHECKS_DIR)/timing_$(MVR_CLK_PERIOD)
+
+.PHONY: timing-report
+timing-report:
+	@mkdir -p $(TIMING_DIR)
+	@env TIMING_LIBS='$(SCAN_ENABLE_LIBS)' TIMING_NETLIST=$(TIMING_RUN)/layout/final.v TIMING_SPEF=$(TIMING_RUN)/parasitics/SS.spef \
+	  TIMING_SDC=constraints/mvr_func.sdc TIMING_SLACK_MAX=$(TIMING_SLACK_MAX) TIMING_PATHS=10 TIMING_OUT=$(TIMING_DIR)/endpoints.tsv \
+	  sta -no_splash -exit scripts/timing_groups.tcl > $(TIMING_DIR)/paths.txt 2>&1 || { tail -20 $(TIMING_DIR)/paths.txt; exit 1; }
+	@grep -q '^TIMING GROUPS WRITTEN' $(TIMING_DIR)/paths.txt
+	@python3 scripts/timing_groups.py $(TIMING_DIR)/endpoints.tsv | tee $(TIMING_DIR)/summary.txt
+	@echo "paths in full: $(TIMING_DIR)/paths.txt"
+
 # Hand-off views read back against the port table and the floorplan
 # Clock-to-output delays are compared between corners at the SDC's output load
 # and a clock slew of 20 ps.
