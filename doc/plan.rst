@@ -792,6 +792,241 @@ constraints again with propagated clocks.
 clocks run at 10 ns and the clock gates are held open by their test enable,
 so the same trees serve the scan chains.
 
+4K144 speed grade
+-----------------
+
+A 4K144 panel runs the pixel clock at 144/120 of the 4K120 rate, so the
+block also runs at 1.4256 GHz, a period of 701.4 ps. One database is built
+at 701.4 ps and signed off at both rates (signoff/mvr_4k144.toml and
+signoff/mvr.toml). The function, the ports, the vectors and LANES = 16 stay
+as they are. Port budgets are delays outside the block, so they stay in ps,
+and each path from or to a port loses the whole 140.3 ps of the shorter
+period. The constraints take the main period from ``MVR_CLK_PERIOD``, which
+each configuration's modes set and the flow and the Makefile export as
+701.4.
+
+Period budget at SS
+~~~~~~~~~~~~~~~~~~~
+
+Every path gets 25 ps of setup uncertainty and 5% OCV, and the SRAMs 10%.
+The figures below are SS values from the routed databases of runs 28 and 29
+(runs/014-grade.rst): a scan flop's clock-to-output is about 70 ps
+(74 ps with OCV) and its setup 33 ps, a clock gate's setup 38 ps (ICGx5)
+to 96 ps (ICGx8DC, which repair picks for the register groups), and the
+insertion delay at the registers is about 340 ps, of which OCV leaves about
+15 ps between two registers that share the first half of the tree. The
+budget for logic and wire, before its own 5% OCV, is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 701.4 ps
+     - At 841.7 ps
+     - How it is met
+   * - register to register
+     - 701.4 - 74 - 33 - 25 - 15 = 554 ps
+     - 694 ps
+     - synthesis at 701.4 ps and SLVT where needed
+   * - SRAM read to the read register
+     - 701.4 - 240 - 33 - 25 - 30 = 373 ps
+     - 514 ps
+     - read registers beside the macro pins (218 ps clock-to-output, 240 ps
+       with OCV, and 30 ps for the SRAM clock's own gate and wire)
+   * - luma input to its first register
+     - 241.4 - 37 - 33 - 25 - 16 = 130 ps
+     - 270 ps
+     - port stage (below): the port drives a register through one gate
+   * - field input
+     - 321.4 - 37 - 33 - 25 - 16 = 210 ps
+     - 350 ps
+     - port stage
+   * - vector output
+     - 366.4 - 74 - 25 - 16 = 251 ps
+     - 391 ps
+     - output registers near the east edge
+   * - ready outputs (460 ps)
+     - 241.4 - 100 - 25 - 16 = 100 ps
+     - 240 ps
+     - straight from a register (its inverter and the pin's wire)
+   * - clock-gate enable, unit gate
+     - 701.4 - 74 - 96 - 25 - 230 = 276 ps
+     - 416 ps
+     - enables from registers, two or three gates deep
+   * - crossings and reset inputs
+     - 701.4 ps from the clock pin, without latency
+     - 841.7 ps
+     - one wire and one gate to each synchronizer
+
+The port rows count from the registers' mean clock arrival, as the
+constraints do: 460 ps of luma input delay leaves 241.4 ps, less the input
+buffer (37 ps), the capture register's setup, the uncertainty and 16 ps for a
+port register that the tree clocks before the mean. A unit's clock gate sits
+early in the tree (the bicubic gate's clock arrives at 107 ps, the register
+mean at about 340 ps in run 29), so its enable sees the gate's clock up to
+the insertion delay before the registers do, which costs up to 230 ps. The
+register-group gates are leaves and lose only the 35 to 50 ps of their own
+branch.
+
+Timing of release 1.2 at 701.4 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed database, timed with the grade's constraints (run 28),
+misses setup by 90.4 ps over 4,092 endpoints. Most of that is the threshold
+recovery of release 1.2, which moved every cell with more than 50 ps of slack
+at 841.7 ps to RVT, so nearly every path sits 90 ps short. The same RTL
+synthesized and laid out at 701.4 ps (run 29) shows what the architecture
+itself allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Run 28 WNS / failing
+     - Run 29 WNS / failing
+   * - register to register
+     - -87.0 ps / 3,791
+     - -20.9 ps / 50
+   * - SRAM reads
+     - +301.2 ps / 0
+     - +353 ps / 0
+   * - SRAM writes
+     - +273.7 ps / 0
+     - met
+   * - inputs
+     - -90.4 ps / 293
+     - -54.0 ps / 154
+   * - outputs
+     - -55.7 ps / 3
+     - met
+   * - clock-gate enables
+     - -28.4 ps / 5
+     - met
+   * - crossings and resets
+     - +261.5 ps / 0
+     - met
+
+In run 29 the register paths fail by 20.9 ps at 5.2% SLVT, which the flow can
+recover, but the stream inputs still miss by up to 54 ps. Their worst paths
+run from ``next_tvalid`` through seven cells to the fetch unit's buffer count
+and ``s_tready``, and from ``field_tvalid`` through eight to ten cells to the
+field macros' address registers and the field stream counters. Synthesis
+merges the late valid into the counting logic whatever the RTL's order, and
+the luma budget of 130 ps holds about three cells with their wire.
+
+Pipeline changes
+~~~~~~~~~~~~~~~~
+
+Only the two stream input paths change. Everything else keeps its pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``mvr_window_fetch`` (both)
+     - port stage in front of the input buffer, buffer of 4 beats instead of
+       2, ``s_tready`` computed from registers only
+     - inputs group, runs 28 and 29 (``next_tvalid`` to ``count_q``, -90.4 and
+       -54.0 ps, depth 7; ``prev_tuser`` to ``s_tready``, depth 9)
+   * - ``mvr_candidates``
+     - port stage in front of the field stream, word counting and field
+       macro writes from the registered word, ``s_tready`` from registers only
+     - inputs group (``field_tvalid`` to ``u_field2.addr_q``, -87.2 ps, depth
+       8; 142 failing endpoints in run 29)
+   * - others
+     - none
+     - register paths at -20.9 ps in run 29; SRAM, crossing and enable paths met
+
+The port stage takes every beat that moves: a valid register loads
+``tvalid`` AND ``tready``, and the data, ``tuser`` and ``tlast`` registers
+load in each cycle with ``tready`` high. The port then drives only these
+registers through one gate. The unit works on the registered beat one cycle
+later, exactly as it worked on the port's beat before.
+
+``s_tready`` stays a register that reset clears at once, but it no longer
+waits for the port's beat. It is computed as if a beat moves in every cycle
+in which it is high, because that beat is known only a cycle later. In the
+fetch unit it is high only if the buffer can take the beat in the port stage
+and the beat that may move now: with ``n`` beats after this cycle's store and
+take, ``s_tready`` is high next only while ``n + s_tready <= 3``. A buffer of
+4 beats then keeps one beat a cycle when the writes drain one a cycle, as
+the buffer of 2 did. At the end of a frame it is low from the cycle after the
+beat that may be the frame's last could have moved, and comes back a cycle
+later if that beat did not move, so the stream still takes exactly its
+frame's beats (doc/interface.rst, Frames and register sets). The field
+stream does the same at each row end, where the row room decides, and at
+the frame's last word. A dropped ``tready`` with ``tvalid`` high is legal
+AXI4-Stream, and the sources must already accept it.
+
+The error flags (``ERROR.tlast``, ``ERROR.tuser``, ``ERROR.dropped``) come
+from the registered beat, one cycle later than before. No cycle count of
+doc/interface.rst depends on them.
+
+Recursive loop at 701.4 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No step of the loop from the final compare to the first left-candidate read
+changes, and each still fits one cycle. The slacks are run 29's, after its
+threshold recovery had returned everything above 50 ps to RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register at the end of the cycle
+     - Worst path into it
+     - Slack at 701.4 ps
+   * - t
+     - ``u_select.final_valid`` and the final vector
+     - bicubic SAD to the final compare
+     - +58.4 ps
+   * - t+1
+     - ``u_cand.dep_vx`` and its updates, clamped
+     - ``final_valid`` to ``dep_vx``
+     - +50.0 ps
+   * - t+2
+     - ``u_seq.cmd``, the first left read
+     - ``dep_vx`` to ``cmd``
+     - +50.4 ps
+   * - t+3
+     - bank address registers and bank clock-gate enables
+     - ``rd_en`` to the bank gate's enable
+     - +56.1 ps
+   * - t+4
+     - none, the macros are accessed
+     - clock-to-output of the macro
+     - 240 ps with OCV
+   * - t+5
+     - read registers
+     - macro read data to the read registers
+     - over +300 ps
+
+The bound stays 6 cycles, SRAM read included, and the assertion in
+``mvr_sequencer`` still checks it in every bench run.
+
+Cycles per vector
+~~~~~~~~~~~~~~~~~
+
+The slot schedule is unchanged, so a block still takes its 205 cycles on the
+workload. The port stage adds one cycle of latency to each stream, which the
+input buffers hide once a stream runs. The row-start preload of 960 beats
+still moves at one beat a cycle and gains one cycle a row. The early
+``tready`` drop at a frame's end costs at most one cycle a frame, and the
+field stream's at a row end one cycle a field row, which the three-row field
+buffer hides. We therefore expect 205 cycles a vector on the workload, well
+inside the specification's 256; the bench figure is the measure.
+
+Clock tree at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the main-domain spread at SS was 78.7 ps against the limit of
+80, with the field SRAMs' clocks at its late end. The grade keeps at least
+8 ps of that limit at each corner (72 ps). The port-register move after the
+tree, which moved nothing in release 1.2 and made port skew worse in run 24,
+is reworked or removed (runs/014-grade.rst).
+
 Verification plan
 -----------------
 
