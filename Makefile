@@ -6,7 +6,9 @@ BUILD ?= build
 # judge it, so every reader of constraints/ is given the main clock's period
 # in ps, and the rules that read them at 1.188 GHz set their own.
 export MVR_CLK_PERIOD ?= 701.4
+rate_period = $(if $(filter 4k144,$(1)),701.4,841.7)
 CONFIG := signoff/mvr.toml
+CONFIG_4K144 := signoff/mvr_4k144.toml
 SIGNOFF ?= signoff
 JOBS ?= 4
 CHECKS_DIR ?= $(abspath $(BUILD))/checks
@@ -46,8 +48,6 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # The 4K144 configuration judges the same sources, so CI checks its lock alone.
-CONFIG_4K144 := signoff/mvr_4k144.toml
-
 signoff-ci-4k144:
 	$(SIGNOFF) run $(CONFIG_4K144) --only lock --out $(BUILD)/signoff/ci_4k144
 
@@ -56,15 +56,16 @@ early: $(PLACED_DEF)
 
 # Whole sign-off from a clean checkout, outside CI
 # The flow builds the level to GDS and the views from its routed database,
-# and sign-off judges that database. The own checks run on it whatever
-# sign-off says, and their misses go to pending. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv once the figures have moved.
+# and sign-off judges that database at both rates, 1.188 GHz first. The own
+# checks run on it whatever sign-off says, and their misses go to pending.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv once the figures have moved.
 SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_DEF) views
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; status=$$?; \
+	  $(SIGNOFF) run $(CONFIG_4K144) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_4k144; status_4k144=$$?; \
 	  $(MAKE) --no-print-directory pending; \
-	  test $$status -eq 0
+	  test $$status -eq 0 -a $$status_4k144 -eq 0
 
 # Floorplan and scan targets
 FLOORPLAN_DEF ?= $(MVR_BUILD)/mvr_floorplan.def
@@ -117,13 +118,14 @@ check-lanes-selftest:
 	  echo "lane check passed a lane count that the RTL rejects"; exit 1; fi
 
 # Main-domain skew and insertion delay at every corner, on the routed DEF
-# with its extracted parasitics
+# with its extracted parasitics. The spread must keep 8 ps of the
+# specification's 80 ps at each corner.
 FINAL_SPEF ?= $(HANDOFF_FINAL)/mvr.spef
 SKEW_CORNERS = SS TT FF
 SKEW_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef
 skew_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) $(SRAM_LIBS)
-SKEW_RUN = env SKEW_LEFS='$(SKEW_LEFS)' SKEW_CLOCK=clk SKEW_LIMIT_PS=80 \
+SKEW_RUN = env SKEW_LEFS='$(SKEW_LEFS)' SKEW_CLOCK=clk SKEW_LIMIT_PS=72 \
   openroad -no_init -exit scripts/clock_skew.tcl
 
 check-skew: $(addprefix check-skew-,$(SKEW_CORNERS))

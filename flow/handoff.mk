@@ -1,14 +1,17 @@
 # Hand-off SDC: each mode's constraints written again from a timing session
 # of the views' netlist and SPEF, with every port budget's reference pin
-# resolved, one file a mode and corner (see scripts/handoff_sdc.tcl)
+# resolved, one file a rate, mode and corner (see scripts/handoff_sdc.tcl).
+# Both rates have the same modes and constraint files.
 
 HANDOFF_CONFIG ?= $(CONFIG)
+HANDOFF_RATES = 4k120 4k144
 HANDOFF_MODES := $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(HANDOFF_CONFIG))
 handoff_mode_sdc = $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' $(HANDOFF_CONFIG) $(1))
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(MVR_VIEWS)/mvr_$(mode)_$(corner).sdc))
+HANDOFF_SDC_FILES = $(foreach rate,$(HANDOFF_RATES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(MVR_VIEWS)/mvr_$(rate)_$(mode)_$(corner).sdc)))
 HANDOFF_NETLIST ?= $(MVR_VIEWS)/mvr.v
 HANDOFF_SPEF ?= $(MVR_VIEWS)/mvr.spef
 HANDOFF_LOGS = $(MVR_BUILD)/handoff
@@ -24,15 +27,19 @@ $(MVR_VIEWS)/mvr.v $(MVR_VIEWS)/mvr.spef: $(MVR_VIEWS)/mvr.gds ;
 handoff_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
 
+# A stem is RATE_MODE_CORNER.
+handoff_rate = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
-handoff_mode = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
+handoff_mode = $(patsubst $(call handoff_rate,$(1))_%_$(call handoff_corner,$(1)),%,$(1))
+handoff_env = MVR_CLK_PERIOD=$(call rate_period,$(call handoff_rate,$(1))) HANDOFF_MODE=$(call handoff_mode,$(1)) \
+  HANDOFF_CORNER=$(call handoff_corner,$(1))
 
 $(HANDOFF_SDC_FILES): $(MVR_VIEWS)/mvr_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sdc.tcl $(HANDOFF_CONFIG) \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(mode)))
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@test -n '$(call handoff_mode_sdc,$(call handoff_mode,$*))' || { echo "no constraints for mode $(call handoff_mode,$*) in $(HANDOFF_CONFIG)"; exit 1; }
 	rm -f $@
-	env HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_LEFS='$(VIEW_LEFS)' \
+	env $(call handoff_env,$*) HANDOFF_LEFS='$(VIEW_LEFS)' \
 	  HANDOFF_LIBS='$(call handoff_libs,$(call handoff_corner,$*))' HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  HANDOFF_SDC='$(call handoff_mode_sdc,$(call handoff_mode,$*))' HANDOFF_OUT=$@ \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
@@ -44,22 +51,29 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 	@test -n '$(HANDOFF_MODES)' || { echo "no modes in $(HANDOFF_CONFIG)"; exit 1; }
 
 # Worst slacks from the views alone against those of a sign-off run of the
-# same database, within 2 ps at SS and FF in every mode
-HANDOFF_RUN ?= $(BUILD)/signoff/full
+# same database at the same rate, within 2 ps at SS and FF in every mode
+HANDOFF_RUN_4k120 ?= $(BUILD)/signoff/full
+HANDOFF_RUN_4k144 ?= $(BUILD)/signoff/full_4k144
 HANDOFF_CHECK_CORNERS ?= SS FF
-HANDOFF_TIMING_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(CHECKS_DIR)/handoff_$(mode)_$(corner).log))
+handoff_timing_logs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(CHECKS_DIR)/handoff_$(1)_$(mode)_$(corner).log))
+HANDOFF_TIMING_LOGS = $(foreach rate,$(HANDOFF_RATES),$(call handoff_timing_logs,$(rate)))
 
 $(HANDOFF_TIMING_LOGS): $(CHECKS_DIR)/handoff_%.log: $(MVR_VIEWS)/mvr_%.sdc scripts/handoff_timing.tcl
 	@mkdir -p $(@D)
-	env HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	env $(call handoff_env,$*) \
 	  HANDOFF_LIBS='$(call handoff_libs,$(call handoff_corner,$*))' HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  HANDOFF_SDC=$< sta -no_splash -exit scripts/handoff_timing.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
 check-handoff-sdc: $(HANDOFF_TIMING_LOGS)
-	@python3 scripts/check_handoff_sdc.py --report $(HANDOFF_RUN)/report.json --modes $(HANDOFF_MODES) \
-	  --corners $(HANDOFF_CHECK_CORNERS) --logs $^ | tee $(CHECKS_DIR)/handoff_sdc.txt
-	@grep -q '^HANDOFF SDC PASS' $(CHECKS_DIR)/handoff_sdc.txt
+	@rm -f $(CHECKS_DIR)/handoff_sdc.txt
+	@for rate in $(HANDOFF_RATES); do \
+	  run=$$(case $$rate in 4k144) echo $(HANDOFF_RUN_4k144);; *) echo $(HANDOFF_RUN_4k120);; esac); \
+	  echo "$$rate against $$run"; \
+	  python3 scripts/check_handoff_sdc.py --report $$run/report.json --modes $(HANDOFF_MODES) \
+	    --corners $(HANDOFF_CHECK_CORNERS) --logs $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(CHECKS_DIR)/handoff_$$rate\_$(mode)_$(corner).log)); \
+	done | tee $(CHECKS_DIR)/handoff_sdc.txt
+	@test $$(grep -c '^HANDOFF SDC PASS' $(CHECKS_DIR)/handoff_sdc.txt) -eq $(words $(HANDOFF_RATES))
 
 # The cases are the release figures against themselves, against a report
 # whose FF hold slack of func is 3 ps lower, and with the FF hold slack of

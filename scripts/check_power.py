@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells' power at the workload against release 1.1's, from a power report."""
+"""Cells' power at the workload against a release's figure, from a power report."""
 
 import argparse
 import re
@@ -37,8 +37,10 @@ def workload_groups(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
-    parser.add_argument("--release-mw", type=float, required=True, help="release 1.1's cells' power at the workload")
-    parser.add_argument("--saving-pct", type=float, required=True, help="least saving against release 1.1")
+    parser.add_argument("--release-mw", type=float, required=True, help="the earlier release's cells' power at the workload")
+    parser.add_argument("--release", required=True, help="name of that release, for the message")
+    parser.add_argument("--change-pct", type=float, required=True,
+                        help="largest change against that release, in percent (negative for a saving)")
     args = parser.parse_args()
 
     try:
@@ -46,10 +48,10 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"POWER CHECK FAIL: {args.report} could not be read: {error}")
         return 1
-    limit = args.release_mw * (1 - args.saving_pct / 100)
-    saving = 100 * (1 - cells / args.release_mw)
+    limit = args.release_mw * (1 + args.change_pct / 100)
+    change = 100 * (cells / args.release_mw - 1)
     verdict = "PASS" if cells <= limit else "FAIL"
-    print(f"POWER CHECK {verdict}: cells {cells:.3f} mW at the workload, {saving:.1f}% below release 1.1's "
+    print(f"POWER CHECK {verdict}: cells {cells:.3f} mW at the workload, {change:+.1f}% against {args.release}'s "
           f"{args.release_mw:.3f} mW (at most {limit:.3f} mW)")
     return 0 if verdict == "PASS" else 1
 
