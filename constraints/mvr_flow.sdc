@@ -96,12 +96,16 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # As in scan shift, scan_en counts from each clock's edge at its pin, so that
 # hold repair delays the early branches of its tree against the insertion
 # delay of either clock. The shift mode's 5.5 ns max can't be met in the
-# functional clk period, and the crossing bounds above hold scan_en launched
-# on one clock at the other's loads to one period from the pin without the
-# capture latency. The max is 0 so that the tree and its hold cells get all
-# of that. With 200 ps, setup repair sped the tree up against hold repair,
-# and scan_en missed hold at SS after routing.
+# functional clk period, so scan_en gets its own bound from the pin without
+# the capture latency: 841.7 ps at either rate. Its tree with the two delay
+# cells reaches its last load at about 757 ps at SS, and the crossing bounds
+# above, one period at 701.4 ps, would have setup repair speed the tree up
+# against hold repair. In functional use scan_en is held at 0, and in shift
+# its bound is 5.5 ns. The max is 0 so that the tree and its hold cells get
+# all of the bound. With 200 ps, setup repair sped the tree up against hold
+# repair, and scan_en missed hold at SS after routing.
 set_input_delay -clock clk -min 0 [get_ports scan_en]
 set_input_delay -clock clk -max 0 [get_ports scan_en]
 set_input_delay -clock pclk -min 0 -add_delay [get_ports scan_en]
 set_input_delay -clock pclk -max 0 -add_delay [get_ports scan_en]
+set_max_delay 841.7 -ignore_clock_latency -from [get_ports scan_en]
