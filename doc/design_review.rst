@@ -287,3 +287,55 @@ the plan afterwards and were not reviewed.
      - low
      - Reworded: every gate of the RTL, and every gate that synthesis adds for registers with a reset.
      - the equivalence check, which proves every gate's enable against the RTL; ``make check-reset-netlist``
+
+4K144 speed grade (release 2.0)
+-------------------------------
+
+The 4K144 grade changes the pipeline at the stream inputs (doc/plan.rst,
+4K144 speed grade), so the plan's new section was reviewed in the same way,
+from the statement of work and the plan alone, before any RTL change. The
+review started from five cases: the left-candidate loop at 701.4 ps with its
+SRAM read, the alignment shifters fed by eight macros' read buses, the luma
+input paths, a clock-gate enable at a gate early in the tree, and the
+crossings' one-period bound. Worked through, these held: the loop's six
+register steps and its SRAM read budget, the read buses (unchanged paths,
+about 280 signals a channel against the vertical tracks of M3, M5 and M7),
+the luma ready rule (at most four beats in the buffer, and the stream stops
+on exactly the frame's last beat), the field stream's delayed writes against
+its reads, the held-data and reset-input bounds, and the budget table's
+arithmetic. The faults shown are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - The layout's constraints bound ``scan_en`` launched on one clock at the other clock's loads by the crossing bound, now 701.4 ps, but its tree with the two delay cells reaches its last load at about 757 ps at SS, 55.6 ps over. Setup repair would then speed the tree up against hold repair, which made ``scan_en`` miss hold after routing once before.
+     - high
+     - ``constraints/mvr_flow.sdc`` gives ``scan_en`` its own bound of 841.7 ps from the pin at both rates, with the reason beside it. Sign-off holds ``scan_en`` at 0 in ``func`` and bounds it at 5.5 ns in ``shift``.
+     - the layout at 701.4 ps and sign-off ``shift`` setup and hold at SS and FF with ``signoff/mvr_4k144.toml``, ``make scan-enable-report``
+   * - K2
+     - The port rows of the budget took 16 ps for a port register clocked before the mean, which nothing holds once the port-register move is reworked or removed, and left out the OCV of the register's whole clock path. With a register 20 ps early and 15 ps of OCV, the luma budget is 111 ps, not 130, and the field, vector and ready budgets 191, 232 and 81 ps.
+     - medium
+     - The plan's rows now carry both terms, and the port registers' routed arrivals must stay within 20 ps of the mean. The port stage keeps the luma path to about three cells.
+     - sign-off port budgets and port-register skew at SS on the 701.4 ps database
+   * - K3
+     - The unit gate's enable budget took 230 ps for the gate's early clock, where run 29 gives 233 ps for the bicubic gate, and left out about 10 ps of OCV on the launching register's 233 ps of clock path past the branch point: 263 ps, not 276.
+     - low
+     - Corrected in the plan, from the earliest main-clock unit gate of run 29.
+     - sign-off clock-gating setup at SS on the 701.4 ps database
+   * - K4
+     - The loop table's cycle t+4 showed the macro's clock-to-output, which starts the t+5 path, and not the paths that end at the macro's clock: the address registers to its address pins and ``ce_q`` to the SRAM clock gate's enable.
+     - low
+     - The row now names those paths with their run 30 slacks, and t+3 names the access registers.
+     - timing report at SS on the 701.4 ps database (SRAM writes and clock-gate enables); the bound assertion in ``mvr_sequencer``
+   * - K5
+     - The row budget 240 x 252 + 960 = 61,440 has no spare cycle, and the port stage adds one cycle to the preload: 61,441 if every block used its whole slot.
+     - low
+     - The plan now counts the worst block at about 224 cycles, which gives about 228 a vector with the preload, and expects the workload to stay at 205 or 206.
+     - ``+test=workload`` ``cycles_per_vector``, the goal of at most 256 on both configurations

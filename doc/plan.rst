@@ -834,24 +834,24 @@ budget for logic and wire, before its own 5% OCV, is then:
      - read registers beside the macro pins (218 ps clock-to-output, 240 ps
        with OCV, and 30 ps for the SRAM clock's own gate and wire)
    * - luma input to its first register
-     - 241.4 - 37 - 33 - 25 - 16 = 130 ps
-     - 270 ps
+     - 241.4 - 37 - 33 - 25 - 20 - 15 = 111 ps
+     - 252 ps
      - port stage (below): the port drives a register through one gate
    * - field input
-     - 321.4 - 37 - 33 - 25 - 16 = 210 ps
-     - 350 ps
+     - 321.4 - 37 - 33 - 25 - 20 - 15 = 191 ps
+     - 332 ps
      - port stage
    * - vector output
-     - 366.4 - 74 - 25 - 16 = 251 ps
-     - 391 ps
+     - 366.4 - 74 - 25 - 20 - 15 = 232 ps
+     - 373 ps
      - output registers near the east edge
    * - ready outputs (460 ps)
-     - 241.4 - 100 - 25 - 16 = 100 ps
-     - 240 ps
+     - 241.4 - 100 - 25 - 20 - 15 = 81 ps
+     - 222 ps
      - straight from a register (its inverter and the pin's wire)
    * - clock-gate enable, unit gate
-     - 701.4 - 74 - 96 - 25 - 230 = 276 ps
-     - 416 ps
+     - 701.4 - 74 - 96 - 25 - 233 - 10 = 263 ps
+     - 404 ps
      - enables from registers, two or three gates deep
    * - crossings and reset inputs
      - 701.4 ps from the clock pin, without latency
@@ -860,13 +860,20 @@ budget for logic and wire, before its own 5% OCV, is then:
 
 The port rows count from the registers' mean clock arrival, as the
 constraints do: 460 ps of luma input delay leaves 241.4 ps, less the input
-buffer (37 ps), the capture register's setup, the uncertainty and 16 ps for a
-port register that the tree clocks before the mean. A unit's clock gate sits
-early in the tree (the bicubic gate's clock arrives at 107 ps, the register
-mean at about 340 ps in run 29), so its enable sees the gate's clock up to
-the insertion delay before the registers do, which costs up to 230 ps. The
-register-group gates are leaves and lose only the 35 to 50 ps of their own
-branch.
+buffer (37 ps), the capture register's setup, the uncertainty, 20 ps for a
+port register that the tree clocks before the mean, and 15 ps of OCV on the
+register's whole clock path, which shares nothing with the outside reference.
+The 111 ps left hold about three cells with their wire. The 20 ps is a bound
+that the layout must hold on the routed arrivals of the port registers (the
+port stages, the ready registers and the vector output registers), and
+sign-off's port-register skew check measures it.
+
+A unit's clock gate sits early in the tree, so its enable sees the gate's
+clock up to the insertion delay before the registers do. In run 29 the
+earliest main-clock unit gate is the bicubic gate, clocked at 107 ps against a
+register mean of about 340 ps. The launching register's 233 ps of clock path
+past the branch point adds about 10 ps of OCV. The register-group gates are
+leaves and lose only the 35 to 50 ps of their own branch.
 
 Timing of release 1.2 at 701.4 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -991,13 +998,13 @@ threshold recovery had returned everything above 50 ps to RVT:
      - ``dep_vx`` to ``cmd``
      - +50.4 ps
    * - t+3
-     - bank address registers and bank clock-gate enables
-     - ``rd_en`` to the bank gate's enable
+     - bank access registers (``ce_q``, ``addr_q``)
+     - ``rd_en`` to the access registers' group gate
      - +56.1 ps
    * - t+4
-     - none, the macros are accessed
-     - clock-to-output of the macro
-     - 240 ps with OCV
+     - the macro's own input latches, at its clock
+     - ``addr_q`` to the address pins, ``ce_q`` to the SRAM clock gate's enable
+     - SRAM writes +246.1 ps, enables +31.9 ps (run 30)
    * - t+5
      - read registers
      - macro read data to the read registers
@@ -1009,14 +1016,19 @@ The bound stays 6 cycles, SRAM read included, and the assertion in
 Cycles per vector
 ~~~~~~~~~~~~~~~~~
 
-The slot schedule is unchanged, so a block still takes its 205 cycles on the
-workload. The port stage adds one cycle of latency to each stream, which the
-input buffers hide once a stream runs. The row-start preload of 960 beats
-still moves at one beat a cycle and gains one cycle a row. The early
-``tready`` drop at a frame's end costs at most one cycle a frame, and the
-field stream's at a row end one cycle a field row, which the three-row field
-buffer hides. We therefore expect 205 cycles a vector on the workload, well
-inside the specification's 256; the bench figure is the measure.
+The slot schedule is unchanged. Release 1.2 measures 205 cycles a vector on
+the workload, whole rows with their preload, so a block takes far less than
+its 252-cycle slot. The port stage adds one cycle of latency to each stream,
+which the input buffers hide once a stream runs. The row-start preload of 960
+beats still moves at one beat a cycle and gains one cycle a row, so the
+worst-case row budget becomes 240 x 252 + 961 = 61,441 cycles. That is one
+cycle over 256 a vector only if every block used its whole slot, and the
+worst block found so far takes about 224 cycles (Schedule), which with the
+preload gives about 228 a vector. The early ``tready`` drop at a frame's end
+costs at most one cycle a frame, and the field stream's at a row end one cycle
+a field row, which the three-row field buffer hides. We therefore expect the
+workload to stay at 205 or 206 cycles a vector; the bench figure is the
+measure.
 
 Clock tree at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
