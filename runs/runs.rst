@@ -323,6 +323,39 @@ the commit named.
      - 53,181
      - 8,656
      - ``013-release12.rst``
+   * - 28
+     - 8666c75 (tree 541cf8b)
+     - run 27's database timed at 701.4 ps (sign-off slack)
+     - -90.4
+     - -202,426
+     - +9.6
+     - 1
+     - 0
+     - 53,181
+     - 8,656
+     - ``014-grade.rst``
+   * - 29
+     - 8666c75 (tree e9b0524)
+     - routed at 701.4 ps
+     - -54.0
+     - -2,498
+     - -
+     - -
+     - -
+     - 54,829
+     - -
+     - ``014-grade.rst``
+   * - 30
+     - 8666c75 (tree e9b0524)
+     - routed at 701.4 ps, repair margins 25 and 30 ps
+     - -79.6
+     - -5,131
+     - -0.3
+     - 1
+     - -
+     - 55,861
+     - -
+     - ``014-grade.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
@@ -335,5 +368,7 @@ runs 14 to 17 overflow is that of release 1.0's global route, which the
 ECO's incremental routing leaves alone. Runs 18 to 26 were judged by
 ``signoff run --only slack,power`` or by the own checks, and a dash marks a
 figure that was not read. The hand-off views and the virus stimulus of a rebuild on 4 cores
-are in ``009-virus-and-views.rst``. From run 12 on, the RTL carries the
+are in ``009-virus-and-views.rst``. From run 28 on, timing is at 701.4 ps;
+runs 29 and 30 take setup from ``make timing-report`` on the flow's own
+netlist and parasitics and hold from the flow's report. From run 12 on, the RTL carries the
 assertions beside the SRAM clock gates, which leave the netlist unchanged.

@@ -1,0 +1,129 @@
+Runs 28 to 30: the 4K144 grade before the RTL changes
+=====================================================
+
+Release 2.0 runs the block at 1.4256 GHz (701.4 ps) as well as at 1.188 GHz,
+from one database (doc/plan.rst, 4K144 speed grade). These runs time what
+release 1.2 gives at the shorter period. Timing is setup at SS with
+extracted parasitics and 5% OCV, by ``make timing-report`` (every endpoint
+with its worst path, grouped by the unit of the endpoint and by path group).
+
+Run 28: release 1.2's database at 701.4 ps
+------------------------------------------
+
+``signoff run signoff/mvr_4k144.toml --only slack`` on the routed database of
+run 27 (commit 541cf8b) with the grade's constraints: setup -90.4 ps, hold
++9.6 ps. The timing report on the same run's netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - WNS (ps)
+     - TNS (ps)
+     - Failing
+   * - register to register
+     - -87.0
+     - -188,892.9
+     - 3,791
+   * - SRAM reads
+     - +301.2
+     - 0
+     - 0
+   * - SRAM writes
+     - +273.7
+     - 0
+     - 0
+   * - inputs
+     - -90.4
+     - -13,349.1
+     - 293
+   * - outputs
+     - -55.7
+     - -123.2
+     - 3
+   * - clock-gate enables
+     - -28.4
+     - -61.0
+     - 5
+   * - crossings
+     - +280.1
+     - 0
+     - 0
+   * - resets (recovery)
+     - +261.5
+     - 0
+     - 0
+
+By unit the failing endpoints are in the bicubic lanes (2,613, -87.0 ps), the
+candidates (449, -87.2), the bilinear lanes (368, -86.8), the window read
+units (138 and 144), the fetch units (79 and 110, -90.4), select (111), the
+sequencer (70), the registers (7) and three vector outputs. Worst paths:
+
+.. code-block:: text
+
+   -90.4  inputs, depth 7:  next_tvalid -> u_fetch_next.count_q[1]
+   -87.2  inputs, depth 8:  field_tvalid -> u_cand.u_field2.addr_q[6]
+   -87.0  inputs, depth 9:  prev_tuser -> u_fetch_prev.s_tready
+   -87.0  register to register, depth 18:  u_bicubic.v3_parts[1][1][14] -> u_bicubic.v4_samples[1][1][6]
+   -86.8  register to register, depth 17:  u_win_prev.out_tag[6] -> u_bilinear.top_q[0][5][9]
+   -86.4  register to register, depth 13:  u_bicubic.v4_samples[1][6][0] -> u_bicubic.v5_differences[6][7]
+   -86.3  inputs, depth 9:  next_tuser -> u_fetch_next.s_tready
+
+Nearly every path sits about 90 ps short, because release 1.2's threshold
+recovery moved every cell with more than 50 ps of slack at 841.7 ps to RVT.
+The register paths are full-adder trees of the lanes (FAx1 chains), and the
+input paths carry ``tvalid`` and ``tuser`` through seven to nine cells into
+the fetch unit's buffer count and ``s_tready`` and into the field macros'
+address registers.
+
+Run 29: release 1.2's RTL laid out at 701.4 ps
+----------------------------------------------
+
+Synthesis and the flow at 701.4 ps with release 1.2's RTL and settings
+(commit e9b0524; the first try stopped in the scan swap, whose test-enable
+check did not expect the inverter pair that floorplan repair now puts on
+``scan_en``, fixed in that commit). Routed to the GDS with 54,829 cells and
+5.2% SLVT; its overflow and the router's DRC count were not read before the
+next run replaced the database. Timing report on the flow's netlist and
+SPEF: setup -54.0 ps, TNS -2,497.5 ps over 204 endpoints, 154 of them inputs
+(-54.0 ps) and 50 register paths (-20.9 ps); SRAM reads +353 ps; outputs,
+enables, crossings and resets met.
+
+.. code-block:: text
+
+   -54.0  inputs, depth 7:  next_tvalid -> u_fetch_next.count_q[1]
+   -48.9  inputs, depth 8:  next_tvalid -> u_fetch_next.s_tready
+   -43.8  inputs, depth 7:  next_tvalid -> u_fetch_next.count_q[0]
+   -41.4  inputs, depth 7:  next_tvalid -> u_fetch_next.write_q
+   -38.1  inputs, depth 7:  next_tvalid -> u_fetch_next.seek_q
+   -37.0  inputs, depth 9:  field_tvalid -> u_cand.stream_ahead[2]
+   -34.6  inputs, depth 5:  prev_tvalid -> u_fetch_prev.count_q[1]
+
+The worst path's capture register is clocked 48 ps before the registers'
+mean, from which the input delay counts, and the six cells after the input
+buffer take about 150 ps. Repair after the tree stopped at the input paths
+(RSZ-0062, "further steps gained less than they cost") and so left the
+register paths short as well. Synthesis, which met its own estimate, merges
+the late valid into the counting logic. This run is the reason for the port
+stages of the plan.
+
+Run 30: lower repair margins
+----------------------------
+
+The same RTL with the repairs' setup margin at 25 ps and the threshold
+recovery's at 30 ps (a trial, not committed): setup -79.6 ps, 227 failing
+endpoints, 165 of them inputs; register paths -31.9 ps, 4.6% SLVT, 55,861
+cells, an overflow of 1 track after global route. With the input paths failing, the repair again stopped early, so
+lower margins gained nothing. SRAM writes +246.1 ps and clock-gate enables
++31.9 ps, the figures that the plan's loop table quotes for cycle t+4.
+
+.. code-block:: text
+
+   -79.6  inputs, depth 10:  prev_tvalid -> u_fetch_prev.s_tready
+   -78.3  inputs, depth 7:  prev_tvalid -> u_fetch_prev.count_q[1]
+   -66.6  inputs, depth 7:  next_tvalid -> u_fetch_next.count_q[1]
+   -65.7  inputs, depth 8:  prev_tvalid -> u_fetch_prev.write_q
+   -64.8  inputs, depth 8:  next_tvalid -> u_fetch_next.s_tready
+
+Not checked in these runs: hold beyond the flow's own report, power, IR and
+sign-off's other checks, which wait for the database with the port stages.
