@@ -21,6 +21,14 @@ top level with the clock tree light grey.
 
 ## Targets and results
 
+**Release 1.2 (commit 16548c6) is the signed-off release.** Release 2.0,
+which adds the 4K144 grade (1.4256 GHz, 701.4 ps) on the same outline and
+signs one database off at both rates, is under way and not signed off
+(doc/plan.rst, 4K144 speed grade; runs/014-grade.rst). Until it passes,
+release 1.2 is built by checking out commit 16548c6 and running
+`make signoff` there. The working tree already builds at 701.4 ps, and
+`signoff/mvr.toml` carries release 2.0's goals at 1.188 GHz.
+
 Release 1.2 recovers power from release 1.1: synthesis gates 60 register
 groups with 179 clock gates beside the RTL's 22 unit gates, the SRAM
 wrappers and the window read path gained load enables so that their widest
@@ -32,7 +40,10 @@ folder gave **SIGNOFF PASS** on `signoff/mvr.toml` (27 passed, with
 `--record`) and every own check passed (run 27). `signoff run signoff/mvr.toml --release` on that
 build at commit 16548c6 then gave **SIGNOFF PASS** (29 passed, the lock and
 record checks included), and **release 1.2 is commit 16548c6**
-(runs/013-release12.rst). Later commits change only documents.
+(runs/013-release12.rst). Of the commits after it, 47aef43 and fb396c7
+also changed `flow/cts_finish.tcl` (the port-register walk and the search
+for the nearest tree net); the flow rebuilt after each gave a DEF and a
+netlist equal to run 27's, so release 1.2's database is unchanged.
 
 Release 1.1 (commit 9904ed1, runs/012-eco1.rst) is release 1.0's database
 with ECO 1. Its RTL, constraints, flow, ECO stage and sign-off
