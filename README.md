@@ -131,13 +131,14 @@ Other targets:
 | `make check-handoff-sdc` | each mode timed at SS and FF from the views and the kit's Liberty alone, against sign-off's worst slacks |
 | `make check-views` | the views read back against the interface's port table and the floorplan |
 | `make virus-figures` | SRAM duties of the virus, and its power against the workload's |
-| `make power-report` | power by group and unit at the workload and the virus, the virus against sign-off, the hold duty of every register group and the energy of a clock gate, in `build/mvr/power/` (another database by `FINAL_NETLIST`, `POWER_SPEF`, the SAIFs and `POWER_DIR`, see `flow/power.mk`) |
+| `make power-report` | power by group and unit at the workload and the virus at both rates, the virus against sign-off, the hold duty of every register group and the energy of a clock gate, in `build/mvr/power/` (another database by `FINAL_NETLIST`, `POWER_SPEF`, the SAIFs and `POWER_DIR`, see `flow/power.mk`) |
 | `make gate-list` | `flow/gated_registers.txt` from the power report of release 1.1's database, the register groups that hold long enough and are wide enough to gate |
-| `make check-power-workload` | cells' power at the workload at least 20% below release 1.1's |
+| `make check-power-workload` | cells' power at the workload at 1.188 GHz at most 10% above release 1.2's 14.815 mW |
 | `make ir-maps IR_RUN=...` | per-rail IR maps on a fixed scale and the hot-spot tables of a sign-off run |
+| `make timing-report` | setup endpoints of a sign-off run by unit and path group, and the worst paths in full, at the rate of `MVR_CLK_PERIOD` (701.4 by default) |
 | `make scan-enable-report` | the latest and earliest arrival of `scan_en` at SS, from the pin |
 | `make checks` | the project's own checks on the routed design |
-| `make signoff` | the whole level from a clean checkout to GDS and the views, `signoff run signoff/mvr.toml`, then every own check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole level from a clean checkout to GDS and the views, `signoff run signoff/mvr.toml` (1.188 GHz) and `signoff/mvr_4k144.toml` (1.4256 GHz) on the same build, then every own check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 The power-virus stimulus is the bench run `+test=virus` of
 `tb/mvr_tb.sv`; sign-off takes the power and IR activity from it, and
