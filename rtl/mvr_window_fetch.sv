@@ -1,10 +1,10 @@
 // Luma stream into the search window of one reference.
-// Accepted beats go into a two-beat input buffer, so the port drives only registers and the counting
-// below works from registered beats. The buffer drops beats before the frame's tuser beat and closes
-// the port after the frame's last beat. Behind it, beats are counted into strips and block rows
-// whatever tlast and tuser say, and an even row is held and written with the odd row below it as one
-// request. A strip starts only while a slot is free, and the next block row only after the sequencer
-// releases the row.
+// The port loads only a one-beat port stage, which feeds a four-beat input buffer, and s_tready is
+// computed from registers alone as if a beat moves whenever it is high. The registered beat drops
+// beats before the frame's tuser beat, and the port closes after the frame's last beat. Behind the
+// buffer, beats are counted into strips and block rows whatever tlast and tuser say, an even row is
+// held and written with the odd row below it as one request, a strip starts only while a slot is
+// free, and the next block row only after the sequencer releases the row.
 module mvr_window_fetch (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,23 +51,27 @@ module mvr_window_fetch (
 
   localparam logic [4:0] SLOTS = 5'd16;
 
+  // port stage
+  logic        port_valid_q;
+  beat_t       port_beat_q;
+
   // input buffer
-  beat_t       entry_q [2];
-  logic [1:0]  count_q;
-  logic        write_q;
-  logic        read_q;
+  beat_t       entry_q [4];
+  logic [2:0]  count_q;
+  logic [1:0]  write_q;
+  logic [1:0]  read_q;
   logic        open_q;
   logic        seek_q;
-  logic        accept;
   logic        store;
   logic        drop;
-  logic        final_store;
+  logic        frame_tail;
+  logic [5:0]  port_place;
+  logic [5:0]  stage_place;
   logic        final_place;
+  logic        final_store;
   logic        open_next;
-  logic [1:0]  count_next;
-  logic [1:0]  count_kept;
-  logic        ready_stored;
-  logic        ready_idle;
+  logic [2:0]  count_next;
+  logic        ready_next;
 
   // counting
   state_t      state_q;
@@ -94,66 +98,81 @@ module mvr_window_fetch (
   logic        fetched_next;
   logic        pair_done;
 
+  // port stage
+  // The data registers load in every cycle with s_tready high, because whether a beat moved is
+  // known only in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= s_tvalid & s_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_tready) begin
+      port_beat_q <= '{user: s_tuser, last: s_tlast, data: s_tdata};
+    end
+  end
+
   // input buffer
   // A beat before the tuser beat of an open frame is accepted and dropped.
-  assign accept = s_tvalid & s_tready;
-  assign store = accept & (!seek_q | s_tuser);
-  assign drop = accept & seek_q & !s_tuser;
+  assign store = port_valid_q & (!seek_q | port_beat_q.user);
+  assign drop = port_valid_q & seek_q & !port_beat_q.user;
 
-  // The buffered beats come right after the counted position, so the beat stored now is the
-  // frame's last when the count reaches beat 63 of the last strip of the last row.
-  assign final_place = last_row & last_strip & !fetched_q & (state_q == RUN)
-                     & (((count_q == 2'd0) & (beat_q == 6'd63))
-                      | ((count_q == 2'd1) & (beat_q == 6'd62))
-                      | ((count_q == 2'd2) & (beat_q == 6'd61)));
-  assign final_store = store & final_place;
+  // The buffered beats come right after the counted position and the port stage's beat after
+  // them, so the frame's last beat is known by its place once the count is in the last strip.
+  assign frame_tail = last_row & last_strip & !fetched_q & (state_q == RUN);
+  assign stage_place = beat_q + 6'(count_q);
+  assign port_place = stage_place + 6'(store);
+  assign final_store = store & frame_tail & (stage_place == 6'd63);
+  assign final_place = frame_tail & (port_place == 6'd63);
 
   assign open_next = frame_open | (open_q & !final_store);
 
-  // The port's beat only picks between results prepared from registers, because it arrives late
-  // in the cycle.
-  assign count_kept = count_q - 2'(take);
-  assign count_next = store ? count_kept + 2'd1 : count_kept;
-  assign ready_stored = (frame_open | (open_q & !final_place)) & (count_kept == 2'd0);
-  assign ready_idle = (frame_open | open_q) & (count_kept != 2'd2);
+  // Ready counts the beat that may move now, so the port stage always finds room. It drops for a
+  // cycle after the place of the frame's last beat was offered, and returns if that beat did not
+  // move.
+  assign count_next = count_q + 3'(store) - 3'(take);
+  assign ready_next = (frame_open | (open_q & !final_store))
+                    & !(s_tready & final_place)
+                    & (count_next + 3'(s_tready) <= 3'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_tready <= 1'b0;
     end else begin
-      s_tready <= store ? ready_stored : ready_idle;
+      s_tready <= ready_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
-      write_q <= 1'b0;
-      read_q <= 1'b0;
+      write_q <= '0;
+      read_q <= '0;
       open_q <= 1'b0;
       seek_q <= 1'b0;
     end else begin
       count_q <= count_next;
-      write_q <= write_q ^ store;
-      read_q <= read_q ^ take;
+      write_q <= write_q + 2'(store);
+      read_q <= read_q + 2'(take);
       open_q <= open_next;
       if (frame_open) begin
         seek_q <= 1'b1;
-      end else if (accept & s_tuser) begin
+      end else if (port_valid_q & port_beat_q.user) begin
         seek_q <= 1'b0;
       end
     end
   end
 
-  // While s_tready is high the entry at the write pointer is free, so it may take the port
-  // whether or not a beat moves.
   always_ff @(posedge clk) begin
-    if (s_tready) begin
-      entry_q[write_q] <= '{user: s_tuser, last: s_tlast, data: s_tdata};
+    if (store) begin
+      entry_q[write_q] <= port_beat_q;
     end
   end
 
-  assign head_valid = count_q != 2'd0;
+  assign head_valid = count_q != 3'd0;
   assign head_last = entry_q[read_q].last;
   assign head_user = entry_q[read_q].user;
   assign head_data = entry_q[read_q].data;
@@ -265,7 +284,7 @@ module mvr_window_fetch (
   // sequencer handshakes
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((!frame_open || ((state_q == IDLE || state_q == DONE) && count_q == 2'd0)) !== 1'b0)
+      assert ((!frame_open || ((state_q == IDLE || state_q == DONE) && count_q == 3'd0 && !port_valid_q)) !== 1'b0)
         else $error("frame opened while a frame is fetched");
       assert ((!row_release || state_q != RUN || row_written) !== 1'b0)
         else $error("row released before it was written");
@@ -273,8 +292,10 @@ module mvr_window_fetch (
         else $error("strip released with every slot free");
       assert ((!wr_grant || wr_req) !== 1'b0)
         else $error("write granted without a request");
-      assert ((!(s_tready && count_q == 2'd2)) !== 1'b0)
+      assert ((!(s_tready && count_q + 3'(port_valid_q) > 3'd3)) !== 1'b0)
         else $error("input buffer full while the port is ready");
+      assert ((!(port_valid_q && count_q == 3'd4)) !== 1'b0)
+        else $error("port stage beat finds the input buffer full");
     end
   end
 
