@@ -1,12 +1,13 @@
 // Candidate generator of the 3D recursive search
 //
-// The field stream fills three rotating previous-field memories, and the
-// refined words overwrite the current-field row memory in place. A window of
-// three words from the row above, from field row y and from field row y+1
-// slides one column a block, so each block costs one read a memory, and it
-// is filled one block ahead of the set on offer. The set is built from it in
-// one cycle, while the left candidate and its updates wait for the refined
-// word of the block to the left.
+// Field words are registered at the port and written a cycle later into three
+// rotating previous-field memories, and the refined words overwrite the
+// current-field row memory in place. A window of three words from the row
+// above, from field row y and from field row y+1 slides one column a block,
+// so each block costs one read a memory, and it is filled one block ahead of
+// the set on offer. The set is built from it in one cycle, while the left
+// candidate and its updates wait for the refined word of the block to the
+// left.
 module mvr_candidates
   import mvr_pkg::*;
 #(
@@ -201,22 +202,27 @@ module mvr_candidates
   logic [31:0] row1_read;
 
   // field stream
-  logic       stream_wait;
-  logic       stream_active;
-  logic [7:0] stream_col;
-  logic [7:0] stream_row;
-  logic [1:0] stream_memory;
-  logic       stream_col_last;
-  logic       beat;
-  logic       stream_word;
-  logic       row_end;
-  logic       row_room;
-  logic       next_row_room;
-  logic [2:0] stream_ahead;
-  logic       stream_last;
-  logic       stream_done;
-  logic       read_advance;
-  logic       ready_next;
+  logic        port_valid;
+  logic [18:0] port_data;
+  logic        port_last;
+  logic        port_user;
+  logic        stream_wait;
+  logic        stream_active;
+  logic [7:0]  stream_col;
+  logic [7:0]  stream_row;
+  logic [1:0]  stream_memory;
+  logic        stream_col_last;
+  logic        stream_col_near;
+  logic        port_word;
+  logic        row_end;
+  logic [1:0]  flight;
+  logic [1:0]  flight_rows;
+  logic        room;
+  logic [2:0]  stream_ahead;
+  logic        stream_last;
+  logic        stream_done;
+  logic        read_advance;
+  logic        ready_next;
 
   // generator position and window stage
   logic        gen_open;
@@ -276,19 +282,46 @@ module mvr_candidates
 
   // field stream
 
+  // port stage
+  // s_tready is low throughout reset, so the valid register needs no reset of its own.
+  always_ff @(posedge clk) begin
+    port_valid <= s_tvalid && s_tready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_tready) begin
+      port_data <= s_tdata[18:0];
+      port_last <= s_tlast;
+      port_user <= s_tuser;
+    end
+  end
+
   assign stream_col_last = stream_col == last_col;
-  assign beat = s_tvalid && s_tready;
-  assign stream_word = beat && (stream_active || s_tuser);
-  assign row_end = stream_word && stream_col_last;
+  assign stream_col_near = stream_col + 8'd1 == last_col;
+  assign port_word = port_valid && (stream_active || port_user);
+  assign row_end = port_word && stream_col_last;
 
   // A row may go only into the memory that the generator's row no longer reads, so the stream
-  // may run at most three rows ahead of the generator's read row. The distance and the end of the
-  // frame are kept in registers to keep the comparisons off the path to s_tready.
-  assign row_room = !stream_done && (stream_ahead < 3'd3);
-  assign next_row_room = !stream_done && !stream_last && (stream_ahead < 3'd2);
-  assign ready_next = frame_open
-                   || (stream_wait && !stream_word)
-                   || ((stream_active || stream_word) && (row_end ? next_row_room : row_room));
+  // may run at most three rows ahead of the generator's read row. A beat is seen only in the
+  // cycle after it moves, so s_tready counts the word in the port stage and a word in every
+  // cycle that s_tready is high, and stays high only if the word after those has room. When
+  // the source sent nothing, that costs one low cycle at a row end or before the frame's last word.
+  assign flight = 2'(port_word) + 2'(s_tready);
+
+  always_comb begin
+    case (flight)
+      2'd0:    flight_rows = 2'd0;
+      2'd1:    flight_rows = 2'(stream_col_last);
+      default: flight_rows = (last_col == 8'd0) ? 2'd2 : 2'(stream_col_last || stream_col_near);
+    endcase
+    case (flight_rows)
+      2'd0:    room = !stream_done && (stream_ahead < 3'd3);
+      2'd1:    room = !stream_done && !stream_last && (stream_ahead < 3'd2);
+      default: room = (stream_ahead == 3'd0) && (9'(stream_row) + 9'd2 < 9'(cfg_height));
+    endcase
+  end
+
+  assign ready_next = frame_open || ((stream_wait || stream_active) && room);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,7 +355,7 @@ module mvr_candidates
       stream_col <= '0;
       stream_row <= '0;
       stream_memory <= '0;
-    end else if (stream_word) begin
+    end else if (port_word) begin
       stream_wait <= 1'b0;
       stream_active <= 1'b1;
       if (stream_col_last) begin
@@ -341,9 +374,9 @@ module mvr_candidates
       err_tuser <= 1'b0;
       err_drop <= 1'b0;
     end else begin
-      err_tlast <= stream_word && (s_tlast != stream_col_last);
-      err_tuser <= beat && stream_active && s_tuser;
-      err_drop <= beat && !stream_active && !s_tuser;
+      err_tlast <= port_word && (port_last != stream_col_last);
+      err_tuser <= port_valid && stream_active && port_user;
+      err_drop <= port_valid && !stream_active && !port_user;
     end
   end
 
@@ -490,9 +523,9 @@ module mvr_candidates
     above_we = final_valid;
     above_addr = final_valid ? final_x : read_addr;
     above_wdata = {13'd0, final_word[18:0]};
-    field_wdata = {13'd0, s_tdata[18:0]};
+    field_wdata = {13'd0, port_data};
     for (int memory = 0; memory < 3; memory++) begin
-      field_we[memory] = stream_word && (stream_memory == 2'(memory));
+      field_we[memory] = port_word && (stream_memory == 2'(memory));
       field_ce[memory] = field_we[memory]
                       || (read_issue && ((win_memory0 == 2'(memory))
                                       || (win_read_row1 && (win_memory1 == 2'(memory)))));
@@ -725,6 +758,10 @@ module mvr_candidates
                                                    || (win_read_row1 && (win_memory1 == 2'(memory)))))) !== 1'b0)
           else $error("mvr_candidates: field row written into a memory being read");
       end
+      assert ((!port_word || (!stream_done && (stream_ahead < 3'd3))) !== 1'b0)
+        else $error("mvr_candidates: field word in the port stage finds no free memory");
+      assert ((!frame_open || (!port_valid && !s_tready)) !== 1'b0)
+        else $error("mvr_candidates: frame opened with a field beat in flight");
       assert ((!(read_issue && win_read_above)
                || ((final_y + 8'd1 == win_y) && (final_x > read_addr))
                || ((final_y == win_y) && (final_x <= read_addr))) !== 1'b0)
