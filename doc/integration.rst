@@ -353,7 +353,10 @@ and 5% derates (10% on the SRAMs) at the slow and fast corners.
      - half a period of the chain's clock
 
 Every ``tready`` and ``vec_tvalid`` comes straight from a register, and the
-luma inputs feed only a registered two-beat input buffer.
+luma and field inputs feed only a port stage of registers, through one gate.
+``tready`` is computed from registers alone, so it may fall for one cycle
+with ``tvalid`` high near the end of a frame or of a field row, as
+AXI4-Stream allows, and rises again a cycle later if the beat did not move.
 
 Luma sources
 ------------

@@ -965,7 +965,17 @@ later if that beat did not move, so the stream still takes exactly its
 frame's beats (doc/interface.rst, Frames and register sets). The field
 stream does the same at each row end, where the row room decides, and at
 the frame's last word. A dropped ``tready`` with ``tvalid`` high is legal
-AXI4-Stream, and the sources must already accept it.
+AXI4-Stream, and the sources must already accept it. At full source rate the
+field stream also loses a cycle now and then in a one-block frame
+(W = H = 1) while it drops words before its ``tuser`` word, and with gaps in
+the source at a row end with two rows already held.
+
+In the fetch unit the ready rule keeps the buffer and the port stage at four
+beats at most, and at one beat a cycle the count settles at one, so
+``s_tready`` stays high as often as with the buffer of two. The field stream
+counts the word in its port stage and one word for every cycle with
+``s_tready`` high, and allows the next word only if it still finds room in
+its row, or in the next row if it would cross a row end.
 
 The error flags (``ERROR.tlast``, ``ERROR.tuser``, ``ERROR.dropped``) come
 from the registered beat, one cycle later than before. No cycle count of

@@ -127,3 +127,48 @@ lower margins gained nothing. SRAM writes +246.1 ps and clock-gate enables
 
 Not checked in these runs: hold beyond the flow's own report, power, IR and
 sign-off's other checks, which wait for the database with the port stages.
+
+Run 31: the fetch units' port stage
+-----------------------------------
+
+The luma port stage (commit 4415c38) laid out at 701.4 ps, with the field
+stream still as before (a trial from the working tree). Timing report on the
+flow's netlist and SPEF: setup -11.5 ps over 25 endpoints, every one a path
+from ``field_tvalid`` (11 to 13 cells) into the field macros' access
+registers and the field stream counters. The luma inputs now end one gate
+from the pins at +11.7 ps or better, and with them out of the way the repair
+closed the register paths (+5.6 ps) at 6.2% SLVT, 55,699 cells. On the RTL
+the seven bench runs pass and the workload stays at 205 cycles a vector.
+
+Run 32: both port stages
+------------------------
+
+The field stream's port stage (commit 2d315d0) added, with ``scan_en``'s own
+bound in the layout's constraints (design review K1). Timing report on the
+flow's netlist and SPEF: setup +35.9 ps, no failing endpoint, every group
+positive (register paths +49.5 ps, the threshold recovery's margin), 7.9%
+SLVT, 56,204 cells. ``signoff run signoff/mvr_4k144.toml --only
+slack,clocks`` on this database:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.012812 ns (at least 0), next_tdata[2] to u_fetch_next.port_beat_q[2]$_DFFE_PP_/D; 71 of 25327 endpoints miss
+   fail hold/func/SS: -0.009773 ns (at least 0), next_tvalid to u_fetch_next.port_valid_q$_DFF_P_/D; 4 of 25327 endpoints miss
+   fail port_skew/func/SS/clk: 0.035779 ns (at most 0.03507), u_select.spare_user$_DFFE_PP_/CLK at 0.341, mean 0.3052; 3 of 261 port registers over
+   figures: period_ns=0.7014 setup_slack_ns=0.036549 hold_slack_ns=-0.012812
+
+Setup at sign-off is +36.5 ps against the goal of +14. Hold misses on the
+port stages themselves: with one gate from the pin, a port register that
+the routed tree clocks after the mean sees the input's minimum delay of 0
+come too early (``u_fetch_next.port_beat_q[2]`` at 191 ps against the
+reference's 153 ps at FF, two hold buffers already in front of it). The
+same late registers break the port skew bound of 5% of the period (35.07
+ps). Worst setup paths (timing report, flow parasitics):
+
+.. code-block:: text
+
+   +35.9  inputs, depth 4:  prev_tdata[37] -> u_fetch_prev.port_beat_q[37]
+   +37.9  inputs, depth 4:  prev_tdata[16] -> u_fetch_prev.port_beat_q[16]
+   +38.1  inputs, depth 4:  prev_tdata[58] -> u_fetch_prev.port_beat_q[58]
+   +38.5  inputs, depth 4:  prev_tdata[56] -> u_fetch_prev.port_beat_q[56]
+   +38.6  inputs, depth 4:  prev_tdata[45] -> u_fetch_prev.port_beat_q[45]
