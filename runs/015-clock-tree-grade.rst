@@ -1,13 +1,13 @@
-Runs A to G: SRAM clock gates and port registers at 701.4 ps
-============================================================
+Clock tree trials A to G: SRAM clock gates and port registers at 701.4 ps
+=========================================================================
 
 At 701.4 ps the clock tree of commit de75699 gives a main-domain spread
 of 36.2 ps at SS (``make check-skew``), so the 72 ps goal of the 4K144
 grade is met without a change. Release 1.2's 78.7 ps came from the field
 SRAMs, and we looked again at why their gates come late, and at the
-port-register move after the tree. Every run here was made from commit
+port-register move after the tree. Every trial here was made from commit
 de75699, with the changes named in the working tree, and judged on the
-flow's own routed netlist and parasitics. Only run A has a sign-off
+flow's own routed netlist and parasitics. Only trial A has a sign-off
 ``clocks`` run.
 
 Why the SRAM clocks come late
@@ -21,7 +21,7 @@ register-group gates, one level above the registers.
 
 The search picks the net from the arrivals that it had before any SRAM gate
 was added. It does not count the gate's own pin and wire on that net, and
-each gate chooses alone. In run A three field gates share
+each gate chooses alone. In trial A three field gates share
 ``clknet_leaf_10_clk`` (a BUFx8 21 to 47 um away), and ``u_above`` hangs
 on ``clknet_leaf_15_clk`` 59 um away. The estimate predicted all twelve
 macros 352 to 361 ps against a mean of 358.6 ps, and after the gates joined
@@ -40,7 +40,7 @@ Trials
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Trial
      - SRAM gates
      - Port move
      - Spread SS, TT, FF (ps)
@@ -91,24 +91,24 @@ Trials
 
 Setup and hold are the flow's report after threshold recovery, both
 corners together. The worst setup path is from a luma input to
-``count_q[1]`` of a window fetch in every run. At 701.4 ps the luma inputs
-miss setup in every run, so the setup column compares the runs but is not
+``count_q[1]`` of a window fetch in every trial. At 701.4 ps the luma inputs
+miss setup in every trial, so the setup column compares the trials but is not
 a pass or fail.
 
 Trying each gate on its candidate nets brought the macros to within 10 ps
-of the mean (run E, 334 to 351 ps routed against 341.3 ps). The
+of the mean (trial E, 334 to 351 ps routed against 341.3 ps). The
 spread did not follow. The gates now load leaf nets above register
-subtrees, and in run E ``u_win_prev.read_q[2][24]`` at 369.4 ps became the
+subtrees, and in trial E ``u_win_prev.read_q[2][24]`` at 369.4 ps became the
 late end behind ``clknet_leaf_4_clk``, a BUFx4 that two window gates had
 joined (52 ps slew at its output). No trial gave a spread and a setup
-slack both as good as run A, so the SRAM gates stay as they are.
+slack both as good as trial A, so the SRAM gates stay as they are.
 
-Run G differs from run A only in leaving out the port-register move. On
+Trial G differs from trial A only in leaving out the port-register move. On
 the same tree it lost 12 ps of setup and 1.7 ps of hold in the flow's
 report. Timed on its routed netlist and parasitics, it had SS setup
 -62.5 ps (TNS -2,547 ps) against -50.2 ps (-1,944 ps), and FF hold
 -7.4 ps (TNS -735 ps) against -4.3 ps (-92 ps). The worst ends in both
-runs are port registers of the luma inputs (``count_q``, ``entry_q``).
+trials are port registers of the luma inputs (``count_q``, ``entry_q``).
 Which of the 16 moved registers made the difference was not traced. The
 move stays. It still judges estimates, not routed
 arrivals.
@@ -116,7 +116,7 @@ arrivals.
 Not checked
 -----------
 
-Sign-off ``clocks`` ran on run A only (port registers within 15.5 ps of
-their mean at SS against 35.1 ps). The runs were not entered in the table,
+Sign-off ``clocks`` ran on trial A only (port registers within 15.5 ps of
+their mean at SS against 35.1 ps). The trials were not entered in the table,
 since overflow, DRC and area were not read for them. The trials were not
 repeated with another seed, so run-to-run noise in setup was not measured.
