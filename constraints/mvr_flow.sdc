@@ -29,15 +29,20 @@ set apb [at_mean_arrival pclk]
 # Luma streams
 set luma_inputs [get_ports {prev_tdata* prev_tvalid prev_tlast prev_tuser next_tdata* next_tvalid next_tlast next_tuser}]
 set luma_ready [get_ports {prev_tready next_tready}]
+# Hold on the stream inputs is repaired against 15 ps less than the budget's
+# 0, because their port stages sit one gate from the pins and the routed
+# tree clocked some of them 38 ps after the registers' mean, after the
+# repair had run (run 31: -12.8 ps at FF).
+set stream_hold_margin 15
 set_input_delay {*}$main -max 460 $luma_inputs
-set_input_delay {*}$main -min 0 $luma_inputs
+set_input_delay {*}$main -min [expr {-$stream_hold_margin}] $luma_inputs
 set_output_delay {*}$main -max 460 $luma_ready
 set_output_delay {*}$main -min 0 $luma_ready
 
 # Field stream
 set field_inputs [get_ports {field_tdata* field_tvalid field_tlast field_tuser}]
 set_input_delay {*}$main -max 380 $field_inputs
-set_input_delay {*}$main -min 0 $field_inputs
+set_input_delay {*}$main -min [expr {-$stream_hold_margin}] $field_inputs
 set_output_delay {*}$main -max 380 [get_ports field_tready]
 set_output_delay {*}$main -min 0 [get_ports field_tready]
 

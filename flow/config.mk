@@ -21,7 +21,10 @@ export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 45
+# The repairs aim 11 ps above the 4K144 goal of +14 ps. At 45 ps, hold
+# repair could not take the setup slack that the port stages' hold buffers
+# need (run 33).
+export SETUP_SLACK_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
 # The platform sets DONT_USE_CELLS itself, so flow.mk passes this list on the
 # command line. Scan flops come in by the scan swap only, and DFFHQx4 has no
@@ -91,7 +94,7 @@ export POST_GLOBAL_ROUTE_TCL = $(MVR_FLOW_DIR)/port_buffers.tcl
 # Threshold recovery keeps 5 ps over the repairs' setup margin, for the
 # difference between the router's extraction and sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(MVR_FLOW_DIR)/threshold_recovery.tcl
-export MVR_RECOVERY_MARGIN = 50
+export MVR_RECOVERY_MARGIN = 30
 
 # Final report
 # The stock drop analysis is left out by clearing the rails that it reads.
