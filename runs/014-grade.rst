@@ -172,3 +172,52 @@ ps). Worst setup paths (timing report, flow parasitics):
    +38.1  inputs, depth 4:  prev_tdata[58] -> u_fetch_prev.port_beat_q[58]
    +38.5  inputs, depth 4:  prev_tdata[56] -> u_fetch_prev.port_beat_q[56]
    +38.6  inputs, depth 4:  prev_tdata[45] -> u_fetch_prev.port_beat_q[45]
+
+Run 33: hold repair against the stream inputs
+---------------------------------------------
+
+The layout's constraints repair hold on the stream inputs against an input
+delay 25 ps below the budget's 0 (a trial from the working tree).
+``signoff --only slack,clocks`` at 701.4 ps: setup +26.0 ps, hold -6.1 ps at
+FF (44 port-stage endpoints) and -4.7 ps at TT, and the port skew bound
+missed by three of 261 port registers (``u_select.spare_user`` 40.4 ps after
+the mean at SS, against 35.07 ps). The repair after the tree reported why:
+"134 endpoints that miss hold take setup slack, which setup repair has to win
+back", with the repairs still aiming at 45 ps of setup slack, more than the
+port stages have.
+
+Run 34: lower setup margin
+--------------------------
+
+The repairs' setup margin at 25 ps, the threshold recovery's at 30 ps, and
+the stream inputs' hold margin at 15 ps (commit 536e3f5, whose flow settings
+this run's working tree held, bar a comment). Routed with an overflow of 2
+tracks, 54,109 cells, 5.7% SLVT and 5.3% LVT.
+``signoff run signoff/mvr_4k144.toml --only slack,clocks`` at 701.4 ps:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.7014 setup_slack_ns=0.024541 hold_slack_ns=0.002949
+
+Setup is +24.5 ps at SS against the goal of +14 ps, hold +2.9 ps at FF and
++18.1 ps at SS in both modes, shift setup +275.3 ps, sign-off's clock skew
+41.8 ps and the port registers within 23.0 ps of their mean.
+
+Timing report on this run's sign-off netlist and SS parasitics (every group
+positive: register paths +31.5 ps, SRAM reads +350.6, SRAM writes +318.6,
+inputs +23.2, outputs +61.6, clock-gate enables +48.4, crossings +277.5,
+resets +231.3). Worst setup paths:
+
+.. code-block:: text
+
+   +23.2  inputs, depth 5:  next_tdata[61] -> u_fetch_next.port_beat_q[61]
+   +24.8  inputs, depth 5:  next_tdata[62] -> u_fetch_next.port_beat_q[62]
+   +25.2  inputs, depth 5:  next_tdata[50] -> u_fetch_next.port_beat_q[50]
+   +25.7  inputs, depth 5:  next_tdata[46] -> u_fetch_next.port_beat_q[46]
+   +26.4  inputs, depth 6:  vec_tready -> u_select.vec_tvalid
+   +28.1  inputs, depth 3:  prev_tdata[55] -> u_fetch_prev.port_beat_q[55]
+
+The deeper luma paths are the hold buffers and the enable multiplexer in
+front of each port-stage bit; the stage itself is one gate from the pin.

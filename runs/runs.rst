@@ -356,6 +356,50 @@ the commit named.
      - 55,861
      - -
      - ``014-grade.rst``
+   * - 31
+     - 4415c38 (working tree)
+     - routed at 701.4 ps, luma port stage
+     - -11.5
+     - -119
+     - +1.5
+     - -
+     - -
+     - 55,699
+     - -
+     - ``014-grade.rst``
+   * - 32
+     - 2d315d0 (working tree)
+     - routed at 701.4 ps, both port stages (sign-off slack and clocks)
+     - +36.5
+     - 0
+     - -12.8
+     - -
+     - -
+     - 56,204
+     - -
+     - ``014-grade.rst``
+   * - 33
+     - 2d315d0 (working tree)
+     - routed at 701.4 ps, stream hold margin 25 ps (sign-off slack and clocks)
+     - +26.0
+     - 0
+     - -6.1
+     - 2
+     - -
+     - 56,364
+     - -
+     - ``014-grade.rst``
+   * - 34
+     - 2d315d0 (flow of 536e3f5)
+     - routed at 701.4 ps, setup margin 25 ps (sign-off slack and clocks, PASS)
+     - +24.5
+     - 0
+     - +2.9
+     - 2
+     - -
+     - 54,109
+     - -
+     - ``014-grade.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
