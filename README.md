@@ -29,6 +29,20 @@ release 1.2 is built by checking out commit 16548c6 and running
 `make signoff` there. The working tree already builds at 701.4 ps, and
 `signoff/mvr.toml` carries release 2.0's goals at 1.188 GHz.
 
+Release 2.0 so far (runs/014-grade.rst). The RTL gained port stages on the
+luma and field inputs (commits 4415c38 and 2d315d0), whose paths missed the
+shorter period by up to 54 ps in run 29; nothing else in the pipeline
+changed. Figures are from run 34 (flow of commit 536e3f5):
+
+| Target at 1.4256 GHz | Goal | Run 34 | Status |
+|---|---|---|---|
+| functional setup at SS | at least +14 ps, TNS 0 | +24.5 ps, TNS 0 (sign-off slack) | met in `--only slack,clocks` |
+| hold, both modes, SS to FF, `scan_en` timed | not negative | +2.9 ps at FF, +18.1 ps at SS | met in `--only slack,clocks` |
+| main-domain skew | at most 72 ps | sign-off 41.8 ps; port registers within 23.0 ps | met in `--only clocks`; `make check-skew` not yet run on run 34 |
+| SLVT share | at most 32% | 5.7% of 54,109 cells | met by `make check-cells` |
+| throughput | at most 256 cycles a vector (205 in release 1.2) | 205 | bench on the RTL of both port stages |
+| every other check, both configurations | SIGNOFF PASS | not yet run in full | open |
+
 Release 1.2 recovers power from release 1.1: synthesis gates 60 register
 groups with 179 clock gates beside the RTL's 22 unit gates, the SRAM
 wrappers and the window read path gained load enables so that their widest
