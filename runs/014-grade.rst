@@ -203,7 +203,25 @@ tracks, 54,109 cells, 5.7% SLVT and 5.3% LVT.
 
 Setup is +24.5 ps at SS against the goal of +14 ps, hold +2.9 ps at FF and
 +18.1 ps at SS in both modes, shift setup +275.3 ps, sign-off's clock skew
-41.8 ps and the port registers within 23.0 ps of their mean.
+41.8 ps and the port registers within 23.0 ps of their mean. ``make
+check-skew`` gives a main-domain spread of 48.3, 32.8 and 25.4 ps at SS, TT
+and FF, so at least 23.7 ps of the 80 ps limit is left at each corner.
+
+The same flow rebuilt from commit 536e3f5 in another build folder gave a
+byte-identical DEF, and its export by sign-off's own script equals the one
+that sign-off read from this run, so commit 536e3f5 builds this database.
+
+The late end of release 1.2's spread (the field SRAMs at 370 to 372 ps at
+SS) was traced in the clock tree trials (runs/015-clock-tree-grade.rst): the
+SRAM gates pick their tree net by arrivals taken before any gate joins it,
+several gates then share one net, and the slow RVT ICGx3 into the macro's
+25 fF pin adds 86 to 98 ps. Trials that chose each gate with its load on
+brought the macros within 10 ps of the mean but moved the late end to the
+register subtrees behind the loaded nets, so the gate choice is unchanged.
+At 701.4 ps the tree as built leaves the spread at 48.3 ps without that
+change. The port-register move after the tree stays: leaving it out cost
+12 ps of setup and 1.7 ps of hold in the trials, though it still judges the
+estimated, not the routed, arrivals.
 
 Timing report on this run's sign-off netlist and SS parasitics (every group
 positive: register paths +31.5 ps, SRAM reads +350.6, SRAM writes +318.6,

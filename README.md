@@ -38,7 +38,7 @@ changed. Figures are from run 34 (flow of commit 536e3f5):
 |---|---|---|---|
 | functional setup at SS | at least +14 ps, TNS 0 | +24.5 ps, TNS 0 (sign-off slack) | met in `--only slack,clocks` |
 | hold, both modes, SS to FF, `scan_en` timed | not negative | +2.9 ps at FF, +18.1 ps at SS | met in `--only slack,clocks` |
-| main-domain skew | at most 72 ps | sign-off 41.8 ps; port registers within 23.0 ps | met in `--only clocks`; `make check-skew` not yet run on run 34 |
+| main-domain skew | at most 72 ps at each corner | 48.3 / 32.8 / 25.4 ps at SS / TT / FF; sign-off 41.8 ps; port registers within 23.0 ps | met by `make check-skew` and `--only clocks` |
 | SLVT share | at most 32% | 5.7% of 54,109 cells | met by `make check-cells` |
 | throughput | at most 256 cycles a vector (205 in release 1.2) | 205 | bench on the RTL of both port stages |
 | every other check, both configurations | SIGNOFF PASS | not yet run in full | open |
