@@ -1045,9 +1045,17 @@ Clock tree at the grade
 
 In release 1.2 the main-domain spread at SS was 78.7 ps against the limit of
 80, with the field SRAMs' clocks at its late end. The grade keeps at least
-8 ps of that limit at each corner (72 ps). The port-register move after the
-tree, which moved nothing in release 1.2 and made port skew worse in run 24,
-is reworked or removed (runs/014-grade.rst).
+8 ps of that limit at each corner (72 ps). The SRAM gates pick their tree
+net by the arrivals before any of them joins it, so several can load one
+net, and each gate is a slow RVT ICGx3 into the macro's 25 fF pin. Choosing
+each gate with its load on put the macros within 10 ps of the mean but made
+the register subtrees behind the loaded nets late instead, so the choice
+stays as it was (runs/015-clock-tree-grade.rst). The tree built at 701.4 ps
+spreads 48.3, 32.8 and 25.4 ps at SS, TT and FF (run 34). The port-register
+move stays, because leaving it out cost 12 ps of setup and 1.7 ps of hold,
+and the port registers come within 23.0 ps of their mean against the 20 ps
+that the port budgets assume, which sign-off's 35.07 ps bound covers but
+the budget table does not.
 
 Verification plan
 -----------------
