@@ -211,6 +211,11 @@ The same flow rebuilt from commit 536e3f5 in another build folder gave a
 byte-identical DEF, and its export by sign-off's own script equals the one
 that sign-off read from this run, so commit 536e3f5 builds this database.
 
+At 1.188 GHz, ``signoff run signoff/mvr.toml --only power`` on this database
+gives ``power_mw=51.845`` against the goal of 53.1: the cells take 15.70 mW
+at the virus, 1.9% above release 1.2's 15.41 mW, with the SRAMs as release
+1.2 had them.
+
 The late end of release 1.2's spread (the field SRAMs at 370 to 372 ps at
 SS) was traced in the clock tree trials (runs/015-clock-tree-grade.rst): the
 SRAM gates pick their tree net by arrivals taken before any gate joins it,

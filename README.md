@@ -41,6 +41,7 @@ changed. Figures are from run 34 (flow of commit 536e3f5):
 | main-domain skew | at most 72 ps at each corner | 48.3 / 32.8 / 25.4 ps at SS / TT / FF; sign-off 41.8 ps; port registers within 23.0 ps | met by `make check-skew` and `--only clocks` |
 | SLVT share | at most 32% | 5.7% of 54,109 cells | met by `make check-cells` |
 | throughput | at most 256 cycles a vector (205 in release 1.2) | 205 | bench on the RTL of both port stages |
+| power at the virus, 1.188 GHz | `power_mw` at most 53.1 (cells 10% over release 1.2's 15.41 mW) | 51.845 mW, cells 15.70 mW (+1.9%) | met in `signoff/mvr.toml --only power` |
 | every other check, both configurations | SIGNOFF PASS | not yet run in full | open |
 
 Release 1.2 recovers power from release 1.1: synthesis gates 60 register
