@@ -42,14 +42,15 @@ include flow/power.mk
 # the RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: signoff-ci signoff-ci-4k144 ci-flow early check-floorplan selftests
+ci: signoff-ci signoff-ci-4k144 check-designs ci-flow early check-floorplan selftests
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
-# The 4K144 configuration judges the same sources, so CI checks its lock alone.
+# The 4K144 configuration judges the same sources, so CI checks its lock and
+# its design description alone.
 signoff-ci-4k144:
-	$(SIGNOFF) run $(CONFIG_4K144) --only lock --out $(BUILD)/signoff/ci_4k144
+	$(SIGNOFF) run $(CONFIG_4K144) --only lock,design --out $(BUILD)/signoff/ci_4k144
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -66,6 +67,27 @@ signoff: $(FINAL_DEF) views
 	  $(SIGNOFF) run $(CONFIG_4K144) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_4k144; status_4k144=$$?; \
 	  $(MAKE) --no-print-directory pending; \
 	  test $$status -eq 0 -a $$status_4k144 -eq 0
+
+# Design description of the 4K144 configuration: design.json with the main
+# clock at 701.4 ps. make designs writes it, and CI checks that the committed
+# copy is current.
+DESIGN_4K144 = designs/mvr_4k144.json
+DESIGN_RATE = python3 scripts/design_rate.py design.json
+
+.PHONY: designs check-designs check-designs-selftest
+designs:
+	$(DESIGN_RATE) $(DESIGN_4K144) --period-ns 0.7014
+
+check-designs:
+	@mkdir -p $(CHECKS_DIR)
+	@$(DESIGN_RATE) $(CHECKS_DIR)/mvr_4k144.json --period-ns 0.7014
+	@cmp -s $(CHECKS_DIR)/mvr_4k144.json $(DESIGN_4K144) || { echo "DESIGNS FAIL: $(DESIGN_4K144) is not current, run make designs"; exit 1; }
+	@echo "DESIGNS PASS: $(DESIGN_4K144) is current"
+
+# The case is design.json itself, at the 1.188 GHz period.
+check-designs-selftest:
+	@if $(MAKE) --no-print-directory check-designs DESIGN_4K144=tests/cases/design_4k144_stale.json > /dev/null 2>&1; then \
+	  echo "design check passed a stale description"; exit 1; fi
 
 # Floorplan and scan targets
 FLOORPLAN_DEF ?= $(MVR_BUILD)/mvr_floorplan.def
@@ -239,7 +261,7 @@ layout-picture: $(FINAL_DEF)
 checks: check-reset check-reset-netlist check-scan check-cells check-skew check-floorplan-routed check-lanes check-random-start check-views \
   check-handoff-sdc check-power-workload
 
-selftests: check-floorplan-selftest check-floorplan-wire-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest \
+selftests: check-designs-selftest check-floorplan-selftest check-floorplan-wire-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest \
   check-views-selftest check-lanes-selftest check-random-start-selftest check-handoff-sdc-selftest check-power-workload-selftest
 
 # Rows for signoff/pending, one for each own check that fails, keyed by the

@@ -1,4 +1,5 @@
 include = ["signoff/mvr.limits.toml", "signoff/mvr_common.toml"]
+design = "design.json"
 
 # 1.188 GHz (4K120), on the same database as signoff/mvr_4k144.toml
 [[mode]]

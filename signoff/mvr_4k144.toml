@@ -1,4 +1,7 @@
 include = ["signoff/mvr_4k144.limits.toml", "signoff/mvr_common.toml"]
+# design.json with the main clock at 701.4 ps, written by make designs, so
+# that every bench run, the power virus included, clocks at this rate
+design = "designs/mvr_4k144.json"
 
 # 1.4256 GHz (4K144), on the same database as signoff/mvr.toml
 [[mode]]
