@@ -244,3 +244,30 @@ resets +231.3). Worst setup paths:
 
 The deeper luma paths are the hold buffers and the enable multiplexer in
 front of each port-stage bit; the stage itself is one gate from the pin.
+
+Whole sign-off of run 34 at 701.4 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mvr_4k144.toml --record`` on run 34's database (commit
+7f151f6's configuration, with the lock beside the checkout):
+
+.. code-block:: text
+
+   figures: bench_cycles_per_vector=205 synth_cells=46803 die_area_um2=32088 core_area_um2=31297 cell_area_um2=8883 period_ns=0.7014 setup_slack_ns=0.024541 hold_slack_ns=0.002949
+   FAIL  power        3 of 4 items passed
+           fail period/clk: the workload test=virus runs clk at 0.842 ns, and the mode func signs it off at 0.7014 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed
+   SIGNOFF FAIL mvr_4k144 (not signed off): 26 passed; failed: power, ir
+
+Every other check passed: lock, design, bench (11 runs), coverage, mutants,
+gate simulation, size, equivalence, RTL, structure, crossings, placement,
+macros, grid, routing, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, SDC, constraints, exceptions and goals. The bench had run at
+design.json's 0.8417 ns, since sign-off gives every bench run the first
+clock's period of the design description, so the power virus was clocked
+slower than the mode that signs it off, and the IR check, which takes the
+power check's activity, did not run. The 4K144 configuration now names its
+own description, ``designs/mvr_4k144.json`` with the main clock at 0.7014 ns
+(``make designs``); power and IR have not been rerun with it, and both stand
+in ``tb/pending``. ``runs/signoff.csv`` holds this run's ``mvr_4k144``
+figures.

@@ -13,6 +13,19 @@ mvr,setup_slack_ns,0.049932
 mvr,synth_cells,45355
 mvr,timed_endpoints,61182
 mvr,wire_length_um,314957
+mvr_4k144,bench_cycles_per_vector,205
+mvr_4k144,cell_area_um2,8882.98
+mvr_4k144,core_area_um2,31296.8
+mvr_4k144,die_area_um2,32087.7
+mvr_4k144,excepted_endpoints,516
+mvr_4k144,exceptions,13
+mvr_4k144,hold_slack_ns,0.002949
+mvr_4k144,max_delays_ns,0.7014
+mvr_4k144,period_ns,0.7014
+mvr_4k144,setup_slack_ns,0.024541
+mvr_4k144,synth_cells,46803
+mvr_4k144,timed_endpoints,63327
+mvr_4k144,wire_length_um,319557
 mvr_eco1,bench_cycles_per_vector,205
 mvr_eco1,cell_area_um2,9025.66
 mvr_eco1,core_area_um2,31296.8

@@ -42,7 +42,7 @@ changed. Figures are from run 34 (flow of commit 536e3f5):
 | SLVT share | at most 32% | 5.7% of 54,109 cells | met by `make check-cells` |
 | throughput | at most 256 cycles a vector (205 in release 1.2) | 205 | bench on the RTL of both port stages |
 | power at the virus, 1.188 GHz | `power_mw` at most 53.1 (cells 10% over release 1.2's 15.41 mW) | 51.845 mW, cells 15.70 mW (+1.9%) | met in `signoff/mvr.toml --only power` |
-| every other check, both configurations | SIGNOFF PASS | not yet run in full | open |
+| every other check, both configurations | SIGNOFF PASS | `signoff/mvr_4k144.toml` in full on run 34: 26 passed, power and IR failed because the bench ran at 841.7 ps (fixed in the configuration, not rerun); `signoff/mvr.toml` only `--only power` | open |
 
 Release 1.2 recovers power from release 1.1: synthesis gates 60 register
 groups with 179 clock gates beside the RTL's 22 unit gates, the SRAM
