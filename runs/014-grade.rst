@@ -248,8 +248,8 @@ front of each port-stage bit; the stage itself is one gate from the pin.
 Whole sign-off of run 34 at 701.4 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/mvr_4k144.toml --record`` on run 34's database (commit
-7f151f6's configuration, with the lock beside the checkout):
+``signoff run signoff/mvr_4k144.toml --record`` on run 34's database (the
+configuration of commit 536e3f5, with the lock beside the checkout):
 
 .. code-block:: text
 
