@@ -204,15 +204,19 @@ ACTIVITY_DIR = $(MVR_BUILD)/activity
 .PRECIOUS: $(ACTIVITY_DIR)/%_rtl.log $(ACTIVITY_DIR)/%.saif
 activity_window = $$(awk '/^WINDOW/ {print $$$(1)}' $(2))
 
+# A stem is the bench run, with _4k144 for the run clocked at 701.4 ps
+# (workload_4k144), since the activity in time follows the clock.
+activity_args = +test=$(firstword $(subst _4k144, ,$(1))) $(if $(findstring _4k144,$(1)),+period_ns=0.7014)
+
 $(ACTIVITY_DIR)/%_rtl.log: $(RTL_FILES) tb/mvr_tb.sv tb/mvr_model.sv tb/checks/port_dump_tb.sv
 	mkdir -p $(ACTIVITY_DIR)
-	$(call port_dump,+test=$*,$(ACTIVITY_DIR)/$*.vcd,$@.new) || { tail -20 $@.new; exit 1; }
+	$(call port_dump,$(call activity_args,$*),$(ACTIVITY_DIR)/$*.vcd,$@.new) || { tail -20 $@.new; exit 1; }
 	grep -E '^(BENCH|WINDOW|MACRO)' $@.new
 	grep -q '^BENCH PASS' $@.new && grep -q '^WINDOW' $@.new
 	mv $@.new $@
 
 $(ACTIVITY_DIR)/%.saif: $(ACTIVITY_DIR)/%_rtl.log $(FINAL_NETLIST) scripts/saif_cells.py
-	$(call netlist_activity,$(FINAL_NETLIST),+test=$*,$(call activity_window,2,$<),$@,$(ACTIVITY_DIR)/$*_gates.log) \
+	$(call netlist_activity,$(FINAL_NETLIST),$(call activity_args,$*),$(call activity_window,2,$<),$@,$(ACTIVITY_DIR)/$*_gates.log) \
 	  || { tail -20 $(ACTIVITY_DIR)/$*_gates.log; exit 1; }
 	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/$*_gates.log
 	python3 scripts/saif_cells.py --netlist $(FINAL_NETLIST) --saif $(basename $@)_nets.saif --scope mvr_tb/dut \

@@ -8,12 +8,15 @@
 
 POWER_DIR ?= $(MVR_BUILD)/power
 POWER_SPEF ?= $(MVR_VIEWS)/mvr.spef
-POWER_WORKLOAD_SAIF ?= $(ACTIVITY_DIR)/workload.saif
-POWER_VIRUS_SAIF ?= $(ACTIVITY_DIR)/virus.saif
 POWER_LIBS = $(ASAP7_SS_LIBS) $(SRAM_LIBS)
 
-# Both rates, each with the sign-off run and configuration of its figures
+# Both rates, each with the activity of bench runs clocked at that rate, and
+# the sign-off run and configuration of its figures
 POWER_RATES = 4k120 4k144
+POWER_WORKLOAD_SAIF_4k120 ?= $(ACTIVITY_DIR)/workload.saif
+POWER_VIRUS_SAIF_4k120 ?= $(ACTIVITY_DIR)/virus.saif
+POWER_WORKLOAD_SAIF_4k144 ?= $(ACTIVITY_DIR)/workload_4k144.saif
+POWER_VIRUS_SAIF_4k144 ?= $(ACTIVITY_DIR)/virus_4k144.saif
 POWER_SIGNOFF_RUN_4k120 ?= $(BUILD)/signoff/full
 POWER_SIGNOFF_RUN_4k144 ?= $(BUILD)/signoff/full_4k144
 POWER_SIGNOFF_CONFIG_4k120 ?= $(CONFIG)
@@ -32,19 +35,23 @@ define power_table
 	mv $(2).new $(2)
 endef
 
-$(POWER_DIR)/workload_cells_%.tsv: $(POWER_WORKLOAD_SAIF) $(FINAL_NETLIST) $(POWER_SPEF) scripts/power_table.tcl
-	$(call power_table,$<,$@,$*)
+# $(call power_rate_rules,rate)
+define power_rate_rules
+$(POWER_DIR)/workload_cells_$(1).tsv: $(POWER_WORKLOAD_SAIF_$(1)) $(FINAL_NETLIST) $(POWER_SPEF) scripts/power_table.tcl
+	$$(call power_table,$(POWER_WORKLOAD_SAIF_$(1)),$$@,$(1))
 
-$(POWER_DIR)/virus_cells_%.tsv: $(POWER_VIRUS_SAIF) $(FINAL_NETLIST) $(POWER_SPEF) scripts/power_table.tcl
-	$(call power_table,$<,$@,$*)
+$(POWER_DIR)/virus_cells_$(1).tsv: $(POWER_VIRUS_SAIF_$(1)) $(FINAL_NETLIST) $(POWER_SPEF) scripts/power_table.tcl
+	$$(call power_table,$(POWER_VIRUS_SAIF_$(1)),$$@,$(1))
 
-# Groups and units of both runs at one rate, and the virus against that
+# Groups and units of both runs at this rate, and the virus against this
 # rate's sign-off figures
-$(POWER_DIR)/power_report_%.txt: $(POWER_DIR)/workload_cells_%.tsv $(POWER_DIR)/virus_cells_%.tsv scripts/power_report.py
-	python3 scripts/power_report.py --workload $(POWER_DIR)/workload_cells_$*.tsv --workload-saif $(POWER_WORKLOAD_SAIF) \
-	  --virus $(POWER_DIR)/virus_cells_$*.tsv --virus-saif $(POWER_VIRUS_SAIF) --netlist $(FINAL_NETLIST) --spef $(POWER_SPEF) \
-	  --signoff $(POWER_SIGNOFF_RUN_$*)/report.json --signoff-config $(POWER_SIGNOFF_CONFIG_$*) > $@.new || { cat $@.new; exit 1; }
-	mv $@.new $@
+$(POWER_DIR)/power_report_$(1).txt: $(POWER_DIR)/workload_cells_$(1).tsv $(POWER_DIR)/virus_cells_$(1).tsv scripts/power_report.py
+	python3 scripts/power_report.py --workload $(POWER_DIR)/workload_cells_$(1).tsv --workload-saif $(POWER_WORKLOAD_SAIF_$(1)) \
+	  --virus $(POWER_DIR)/virus_cells_$(1).tsv --virus-saif $(POWER_VIRUS_SAIF_$(1)) --netlist $(FINAL_NETLIST) --spef $(POWER_SPEF) \
+	  --signoff $(POWER_SIGNOFF_RUN_$(1))/report.json --signoff-config $(POWER_SIGNOFF_CONFIG_$(1)) > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach rate,$(POWER_RATES),$(eval $(call power_rate_rules,$(rate))))
 
 # Energy of a clock gate against a holding flop, and the width at which a
 # gate pays, at the slow corner with a 30 ps clock slew
@@ -55,8 +62,8 @@ $(POWER_DIR)/gate_energy.txt: scripts/gate_energy.tcl
 	grep -A20 '^Energy a cycle' $@.log > $@
 
 # Hold duty of every register group at the workload, with the virus beside it
-HOLD_DUTY = python3 scripts/hold_duty.py --workload $(POWER_DIR)/workload_cells_4k120.tsv --workload-saif $(POWER_WORKLOAD_SAIF) \
-  --virus $(POWER_DIR)/virus_cells_4k120.tsv --virus-saif $(POWER_VIRUS_SAIF)
+HOLD_DUTY = python3 scripts/hold_duty.py --workload $(POWER_DIR)/workload_cells_4k120.tsv --workload-saif $(POWER_WORKLOAD_SAIF_4k120) \
+  --virus $(POWER_DIR)/virus_cells_4k120.tsv --virus-saif $(POWER_VIRUS_SAIF_4k120)
 
 $(POWER_DIR)/hold_duty.txt: $(POWER_DIR)/workload_cells_4k120.tsv $(POWER_DIR)/virus_cells_4k120.tsv scripts/hold_duty.py
 	$(HOLD_DUTY) > $@.new || { cat $@.new; exit 1; }
