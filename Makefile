@@ -5,8 +5,10 @@ BUILD ?= build
 # The database is built at 1.4256 GHz (4K144). The constraints of both rates
 # judge it, so every reader of constraints/ is given the main clock's period
 # in ps, and the rules that read them at 1.188 GHz set their own.
-export MVR_CLK_PERIOD ?= 701.4
-rate_period = $(if $(filter 4k144,$(1)),701.4,841.7)
+PERIOD_4K120 = 841.7
+PERIOD_4K144 = 701.4
+export MVR_CLK_PERIOD ?= $(PERIOD_4K144)
+rate_period = $(if $(filter 4k144,$(1)),$(PERIOD_4K144),$(PERIOD_4K120))
 CONFIG := signoff/mvr.toml
 CONFIG_4K144 := signoff/mvr_4k144.toml
 SIGNOFF ?= signoff
@@ -86,7 +88,7 @@ check-designs:
 
 # The case is design.json itself, at the 1.188 GHz period.
 check-designs-selftest:
-	@if $(MAKE) --no-print-directory check-designs DESIGN_4K144=tests/cases/design_4k144_stale.json > /dev/null 2>&1; then \
+	@if $(MAKE) --no-print-directory check-designs DESIGN_4K144=design.json > /dev/null 2>&1; then \
 	  echo "design check passed a stale description"; exit 1; fi
 
 # Floorplan and scan targets

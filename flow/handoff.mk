@@ -66,13 +66,9 @@ $(HANDOFF_TIMING_LOGS): $(CHECKS_DIR)/handoff_%.log: $(MVR_VIEWS)/mvr_%.sdc scri
 	mv $@.new $@
 
 check-handoff-sdc: $(HANDOFF_TIMING_LOGS)
-	@rm -f $(CHECKS_DIR)/handoff_sdc.txt
-	@for rate in $(HANDOFF_RATES); do \
-	  run=$$(case $$rate in 4k144) echo $(HANDOFF_RUN_4k144);; *) echo $(HANDOFF_RUN_4k120);; esac); \
-	  echo "$$rate against $$run"; \
-	  python3 scripts/check_handoff_sdc.py --report $$run/report.json --modes $(HANDOFF_MODES) \
-	    --corners $(HANDOFF_CHECK_CORNERS) --logs $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(CHECKS_DIR)/handoff_$$rate\_$(mode)_$(corner).log)); \
-	done | tee $(CHECKS_DIR)/handoff_sdc.txt
+	@{ $(foreach rate,$(HANDOFF_RATES),echo "$(rate) against $(HANDOFF_RUN_$(rate))"; \
+	  python3 scripts/check_handoff_sdc.py --report $(HANDOFF_RUN_$(rate))/report.json --modes $(HANDOFF_MODES) \
+	    --corners $(HANDOFF_CHECK_CORNERS) --logs $(call handoff_timing_logs,$(rate));) } | tee $(CHECKS_DIR)/handoff_sdc.txt
 	@test $$(grep -c '^HANDOFF SDC PASS' $(CHECKS_DIR)/handoff_sdc.txt) -eq $(words $(HANDOFF_RATES))
 
 # The cases are the release figures against themselves, against a report
