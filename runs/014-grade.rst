@@ -201,6 +201,14 @@ tracks, 54,109 cells, 5.7% SLVT and 5.3% LVT.
    PASS  clocks       16 of 16 items passed
    figures: period_ns=0.7014 setup_slack_ns=0.024541 hold_slack_ns=0.002949
 
+.. image:: 014-layout.png
+   :alt: Run 34's routed layout, cells coloured by unit as in the README's picture
+
+Run 34's routed layout, drawn by ``scripts/unit_map.py`` from its DEF. The
+floorplan is release 1.2's: window macros in rows along the south and north
+edges, field memories north of centre, the bicubic lanes (green) east of the
+bilinear lanes (blue), and the PLL keep-out outlined in red.
+
 Setup is +24.5 ps at SS against the goal of +14 ps, hold +2.9 ps at FF and
 +18.1 ps at SS in both modes, shift setup +275.3 ps, sign-off's clock skew
 41.8 ps and the port registers within 23.0 ps of their mean. ``make
