@@ -214,8 +214,9 @@ check-views: $(MVR_VIEWS)/mvr.gds
 	@grep -q '^VIEWS CHECK PASS' $(CHECKS_DIR)/views.log
 
 # The cases are a small block whose views pass, then the same with one output
-# pin moved to the north edge, with that pin left out of the fast view, and
-# with an abstract that obstructs the keep-out.
+# pin moved to the north edge, with that pin left out of the fast view, with
+# an abstract that obstructs the keep-out, and with a sign-off configuration
+# whose included file is missing.
 VIEWS_CASE = $(VIEWS_CHECK) --interface tests/cases/views_ports.rst --def tests/cases/views_outline.def
 
 check-views-selftest:
@@ -235,6 +236,11 @@ check-views-selftest:
 	  --liberty $(addprefix tests/cases/views_,SS.lib TT.lib FF.lib) > $(CHECKS_DIR)/views_obs.log 2>&1; then \
 	  echo "views check passed an abstract that obstructs the keep-out"; exit 1; \
 	else grep 'FAIL LEF keep-out open' $(CHECKS_DIR)/views_obs.log; fi
+	@if python3 scripts/check_views.py --signoff tests/cases/views_missing_include.toml --slew 20 --load 4 \
+	  --interface tests/cases/views_ports.rst --def tests/cases/views_outline.def --lef tests/cases/views_good.lef \
+	  --liberty $(addprefix tests/cases/views_,SS.lib TT.lib FF.lib) > $(CHECKS_DIR)/views_include.log 2>&1; then \
+	  echo "views check passed with a configuration whose include is missing"; exit 1; \
+	else grep 'no_such_limits' $(CHECKS_DIR)/views_include.log; fi
 
 # Virus figures: SRAM duties, and the power of the virus and the workload at
 # SS on the routed netlist with the same parasitics and the same tool

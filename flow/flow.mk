@@ -179,6 +179,8 @@ IR_RUN ?= $(BUILD)/signoff/full
 IR_SCALE_MV ?= 14
 IR_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef
 IR_OUT ?= $(MVR_BUILD)/pictures
+# configuration of that run, for its SRAM power adders and bump feed points
+IR_CONFIG ?= $(CONFIG)
 
 ir-maps:
 	mkdir -p $(IR_OUT)
@@ -186,7 +188,7 @@ ir-maps:
 	  --max-mv $(IR_SCALE_MV) --def $(IR_RUN)/layout/final.def --lef $(IR_LEFS)
 	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv $(IR_OUT)/ir_VSS.png --supply 0.63 --ground \
 	  --max-mv $(IR_SCALE_MV) --def $(IR_RUN)/layout/final.def --lef $(IR_LEFS)
-	python3 scripts/ir_hotspots.py $(IR_RUN) --lef $(IR_LEFS) > $(IR_OUT)/ir_hotspots.rst
+	python3 scripts/ir_hotspots.py $(IR_RUN) --config $(IR_CONFIG) --lef $(IR_LEFS) > $(IR_OUT)/ir_hotspots.rst
 
 # CI: the flow through global placement, its gate, and the equivalence job
 ci-flow: $(PLACED_DEF)

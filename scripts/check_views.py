@@ -7,10 +7,10 @@ import argparse
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import CENTRE_PORTS, SIDES, Report  # noqa: E402
+import signoff_config  # noqa: E402
 
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
@@ -470,8 +470,7 @@ def main():
 
     report = Report()
     ports, widths = read_interface(args.interface)
-    with open(args.signoff, "rb") as text:
-        allowed = tomllib.load(text).get("allow", [])
+    allowed = signoff_config.load(args.signoff).get("allow", [])
     unread = {name for entry in allowed if entry.get("what") == "unread_input" for name in entry.get("names", [])}
     die, keepout = read_def_outline(args.def_path)
     if die is None:

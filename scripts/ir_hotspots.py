@@ -11,10 +11,10 @@ import math
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ir_map  # noqa: E402
+import signoff_config  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLASSES = ("SRAM macros", "clock buffers and gates", "flip-flops", "other logic")
@@ -80,11 +80,10 @@ def logged_figure(path, label):
 # Sign-off configuration: SRAM power adders and bump feed points
 
 def read_config(path):
-    with open(need_file(path), "rb") as handle:
-        try:
-            config = tomllib.load(handle)
-        except tomllib.TOMLDecodeError as error:
-            fail(f"{path}: {error}")
+    try:
+        config = signoff_config.load(need_file(path))
+    except signoff_config.ConfigError as error:
+        fail(str(error))
     power = config.get("power")
     if not isinstance(power, dict) or not isinstance(power.get("sources"), dict):
         fail(f"{path} has no [power] table with sources")

@@ -5,9 +5,12 @@ timer's power of every cell, and the virus against sign-off's figures."""
 import argparse
 import json
 import re
+import os
 import sys
-import tomllib
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import signoff_config  # noqa: E402
 
 GROUPS = (("sequential", "sequential"), ("combinational", "combinational"), ("clock", "clock tree"))
 PARTS = ("internal", "switching", "leakage")
@@ -136,8 +139,7 @@ def signoff_section(groups, macros, report_path, config_path):
     try:
         with open(report_path) as text:
             figures = json.load(text)["figures"]
-        with open(config_path, "rb") as text:
-            adders = tomllib.load(text)["power"]["macro_mw"]
+        adders = signoff_config.load(config_path)["power"]["macro_mw"]
     except (OSError, KeyError, ValueError) as error:
         return lines + [f"not compared: {error}", ""]
 
