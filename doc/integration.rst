@@ -2,21 +2,24 @@ Integration notes
 =================
 
 ``mvr`` is the motion vector refiner of the frame-rate converter, delivered
-as one flat hardened block in ASAP7. It runs on ``clk`` at 1.188 GHz with an
-APB register bank on ``pclk``, takes two luma streams and the previous vector
+as one flat hardened block in ASAP7. It runs on ``clk`` at 1.4256 GHz
+(4K144) or 1.188 GHz (4K120) with an APB register bank on ``pclk``, takes two luma streams and the previous vector
 field on its west edge, and sends vectors from its east edge. This page gives
 what the chip level must provide and what it can rely on. What is seen at the
 ports, registers and resets is specified in the interface specification, and
 the floorplan and power grid are derived in the design plan.
 
-The block is handed off as release 1.2, which gates register groups by
-synthesis, loads the SRAM wrappers' access registers and the window read
-path only when their value is used, and times ``scan_en`` in the layout
-itself (runs/013-release12.rst). Every figure here comes from run 27, the
-sign-off of release 1.2 from an empty build folder at commit 541cf8b
-(folder ``full``), and the own checks on the same build, unless its line
-names another source. Pins, bumps, the keep-out and the scan chains are the
-same as in release 1.1. Each figure is given once below.
+The block is handed off as release 2.0: one database signed off at both
+rates, 701.4 ps and 841.7 ps. Against release 1.2 it adds a port stage of
+registers behind the luma and field inputs, with a four-beat buffer in each
+window fetch, and is laid out at 701.4 ps (runs/016-release20.rst). Every
+figure here comes from run 35, the sign-off of release 2.0 from an empty
+build folder at commit 6a61cd2 (folders ``full`` at 1.188 GHz and
+``full_4k144`` at 1.4256 GHz), and the own checks on the same build, unless
+its line names another source. Outline, pin sides and regions, bumps, grid
+and keep-out are release 1.2's; the placer chose new spots inside their
+regions for some pins (see Outline and pins), and the scan chains are
+longer. Each figure is given once below.
 
 Hand-off views
 --------------
@@ -47,8 +50,8 @@ Hand-off views
      - one extraction, used at SS, TT and FF
      - parasitics of the routed block, for timing the netlist in place of the Liberty views. The kit has one set of extraction rules, so sign-off also used one SPEF at all three corners.
    * - SDC
-     - functional (``func``) and scan shift (``shift``), each at SS, TT and FF
-     - the block's constraints of each mode, for timing with the netlist and SPEF
+     - functional (``func``) and scan shift (``shift``) at each rate, 4K120 (``clk`` at 841.7 ps) and 4K144 (701.4 ps), each at SS, TT and FF
+     - the block's constraints of each mode and rate, for timing with the netlist and SPEF
    * - power-virus stimulus
      -
      - port-level VCD of the testbench's ``+test=virus`` run, 20,000 ``clk`` cycles of noise on both luma references and candidates over the full vector range
@@ -74,7 +77,7 @@ The file names are:
    * - SPEF
      - ``mvr.spef``
    * - SDC
-     - ``mvr_func_SS.sdc``, ``mvr_func_TT.sdc``, ``mvr_func_FF.sdc``, ``mvr_shift_SS.sdc``, ``mvr_shift_TT.sdc``, ``mvr_shift_FF.sdc``
+     - ``mvr_RATE_MODE_CORNER.sdc`` for RATE ``4k120`` and ``4k144``, MODE ``func`` and ``shift``, CORNER ``SS``, ``TT`` and ``FF``, for example ``mvr_4k144_func_SS.sdc``
    * - power-virus stimulus
      - ``mvr_virus.vcd``
    * - switching activity
@@ -84,11 +87,15 @@ The SDC files are written from a timing session of the views' netlist and
 SPEF, so they need nothing but the views and the kit's Liberty. Each port
 budget counts from the clock pin of the register nearest the mean clock
 arrival (see Clocks), named in the file, and that register differs between
-corners, so each mode has one file a corner. Read the file of the corner
-that is timed. ``make check-handoff-sdc`` times each mode at SS and FF in a
-fresh session from these files alone and compares the worst setup and hold
-slack with sign-off's. On release 1.2's database every pair agreed to
-within 0.01 ps.
+corners, so each mode has one file a rate and corner. Read the file of the
+rate and corner that is timed. ``make check-handoff-sdc`` times each mode at
+SS and FF at both rates in a fresh session from these files alone and
+compares the worst setup and hold slack with sign-off's. In run 35 every
+one of the 16 pairs agreed to within 0.01 ps.
+
+The Liberty views hold the arcs of the functional mode, which do not depend
+on the period, so one view a corner serves both rates. Each was written in
+a session with only its own corner loaded.
 
 Power-virus stimulus
 --------------------
@@ -131,7 +138,7 @@ edge. No pin is on the north edge.
      - west
      - M4
      - 68
-     - 45.132 to 62.124
+     - 45.132 to 57.228
    * - ``field_t*``
      - west
      - M4
@@ -151,12 +158,12 @@ edge. No pin is on the north edge.
      - south
      - M5
      - 1
-     - 11.436
+     - 8.364
    * - ``scan_in``, ``scan_out``
      - south
      - M5
      - 34
-     - 18.540 to 183.180 (by chain under Scan)
+     - 18.732 to 192.108 (by chain under Scan)
    * - APB (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``) and ``irq``
      - south
      - M5
@@ -234,54 +241,92 @@ straps. Sign-off feeds each bump at nine points on those straps, as
      - 33.24, 83.24, 133.24
      - (188.4, 83.24), (188.4, 133.24)
 
-Sign-off measured the power on the power-virus run at the SS corner. The
-supply currents below are that power over the 0.63 V supply, and the per-bump
-figures are averages over every bump of a rail. Power that depends on the
-SRAMs is an estimate (see Estimates).
+Sign-off measured the power on the power-virus run at the SS corner, at
+each rate with the virus clocked at that rate. The supply currents below
+are that power over the 0.63 V supply, and the per-bump figures are
+averages over every bump of a rail. Power that depends on the SRAMs is an
+estimate (see Estimates).
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Power (mW)
-     - Current (mA)
-     - Per bump, VDD and VSS (mA)
+     - 4K120, 1.188 GHz: power (mW), current (mA)
+     - per bump, VDD and VSS (mA)
+     - 4K144, 1.4256 GHz: power (mW), current (mA)
+     - per bump, VDD and VSS (mA)
    * - power virus, whole block (estimate)
-     - 51.55
-     - 81.8
+     - 51.85, 82.3
      - 6.3, 8.2
+     - 62.26, 98.8
+     - 7.6, 9.9
    * - of it, the twelve SRAMs (estimate)
-     - 36.14
-     - 57.4
+     - 36.14, 57.4
+     -
+     - 43.52, 69.1
      -
    * - of it, standard cells
-     - 15.41
-     - 24.5
+     - 15.70, 24.9
+     -
+     - 18.74, 29.7
      -
    * - 1.25 times the virus, which sizes the grid (estimate)
-     - 64.44
-     - 102.3
-     - 7.9, 10.2
+     - 64.81, 102.9
+     - 7.9, 10.3
+     - 77.82, 123.5
+     - 9.5, 12.4
 
-Of the virus power, 3.47 mW is in the clock network, clock gates included,
-and 1.79 mW is leakage, 1.55 mW of it the SRAMs'. Release 1.1 drew 56.87 mW
-(90.3 mA). The cells draw 14.82 mW at the sustained workload (``make
-power-report``).
-Sign-off computes power on the virus activity only. ``make virus-figures``
-computes both runs the same way, with the SRAMs at their Liberty power
-(runs/009, on the netlist of run 11): 40.35 mW for the virus against
-39.85 mW for the sustained workload. The virus reads each window macro in
-63.2% of its cycles, the most the schedule allows (132 reads in a block of
-at least 200 cycles), and its activity, not the workload's, sizes the grid,
-so the virus current at the specified SRAM power is the figure to plan the
-chip's supply for.
+At 1.188 GHz, 3.47 mW of the virus power is in the clock network, clock
+gates included, and 1.87 mW is leakage; at 1.4256 GHz the clock network
+takes 4.16 mW and leakage is the same. Release 1.2 drew 51.55 mW at
+1.188 GHz. At the sustained workload the cells draw 15.07 mW at 1.188 GHz
+(``make check-power-workload``); ``make power-report`` gives both rates by
+group and unit. Sign-off computes power on the virus activity only.
+``make virus-figures`` computes both runs the same way, with the SRAMs at
+their Liberty power (runs/009, on the netlist of run 11): 40.35 mW for the
+virus against 39.85 mW for the sustained workload. The virus reads each
+window macro in 63.2% of its cycles, the most the schedule allows (132
+reads in a block of at least 200 cycles), and its activity, not the
+workload's, sizes the grid, so the virus current at the specified SRAM
+power is the figure to plan the chip's supply for: at 1.4256 GHz if the
+chip runs the 4K144 grade.
 
 The block's own static drop at the virus, with ideal supplies at its bumps,
-is 9.82 mV (1.56%) on VSS and 7.65 mV (1.21%) on VDD. The limit is 3% per
-rail (18.9 mV) at 1.25 times the virus, and the drops of the chip and the
-block add. At 1.25 times the virus the block drops 12.28 mV on VSS and
-9.56 mV on VDD, so the chip's own drop up to the bumps must stay within
-6.62 mV on VSS and 9.34 mV on VDD at that current.
+is below. The limit is 3% per rail (18.9 mV) at 1.25 times the virus, and
+the drops of the chip and the block add, so the last column is what the
+chip's own drop up to the bumps may take at that current. Drop scales with
+the current, so the 1.25 times figures are sign-off's drop at the virus
+times 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate, rail
+     - At the virus (mV, %)
+     - At 1.25 times (mV, %)
+     - Left for the chip (mV)
+   * - 4K120, VDD
+     - 6.85, 1.09
+     - 8.56, 1.36
+     - 10.34
+   * - 4K120, VSS
+     - 9.57, 1.52
+     - 11.96, 1.90
+     - 6.94
+   * - 4K144, VDD
+     - 8.23, 1.31
+     - 10.29, 1.63
+     - 8.61
+   * - 4K144, VSS
+     - 11.44, 1.82
+     - 14.30, 2.27
+     - 4.60
+
+The worst point of VSS is a window read register by the southwest SRAM row
+(u_win_prev, at 26.5, 7.6 um) and of VDD a window fetch register at the
+north edge (u_fetch_next, at 63.6, 139.6 um), at both rates.
+``make ir-maps`` draws each rail's map and lists the hot spots of a
+sign-off run.
 
 Clocks
 ------
@@ -301,21 +346,26 @@ that is, the block's insertion delay after the clock at its pin.
      - Insertion delay at the port registers, SS, TT, FF
      - Notes
    * - ``clk``
-     - 841.7 ps (1.188 GHz)
+     - 701.4 ps (1.4256 GHz, 4K144) or 841.7 ps (1.188 GHz, 4K120)
      - 10 ns
-     - 294.4, 207.8, 159.2 ps
-     - one tree for every register and SRAM, 195 clock gates
+     - 301.7, 213.9, 164.5 ps
+     - one tree for every register and SRAM, 225 clock gates
    * - ``pclk``
      - 10 ns (100 MHz)
      - 10 ns
-     - 144.4, 100.2, 75.5 ps
-     - asynchronous to ``clk``, every crossing is a synchronized handshake, 6 clock gates
+     - 149.0, 103.0, 77.0 ps
+     - asynchronous to ``clk``, every crossing is a synchronized handshake, 7 clock gates
 
-The port registers of ``clk`` lie within 16.0 ps of their mean arrival at
-SS. Over all ``clk`` registers and SRAMs the insertion delay is 293.4 to
-372.0 ps at SS, a skew of 78.7 ps (``make check-skew``). Of the ``clk``
-gates, 179 are register-group gates that synthesis added, each beside its
-flops with its test enable on ``scan_en``, and 16 are the RTL's. Every
+The port registers of ``clk`` lie within 23.0 ps of their mean arrival at
+SS. Over all ``clk`` registers and SRAMs the insertion delay is 304.3 to
+352.6 ps at SS, a skew of 48.3 ps, and 32.8 ps at TT and 25.4 ps at FF
+(``make check-skew``; release 1.2 had 78.7 ps at SS). Both rates use the
+same tree. Of the ``clk`` gates, 209 are register-group gates that
+synthesis added, each beside its flops with its test enable on
+``scan_en``, and 16 are the RTL's. Release 1.2 had 195 and 6; the 31 new
+gates are 12 in each window fetch and 6 in the candidates, which hold the
+port stages' buffers, and one in the register bank (clock by clock as
+``make scan-enable-report`` counts them). Every
 gate of the RTL, and every gate whose registers have a reset, is open in
 reset. The Liberty views carry the
 insertion delay in their arcs, with the source latency set to 0.
@@ -325,7 +375,12 @@ Port budgets
 
 The block was closed against these budgets, with a ``BUFx2`` driving every
 input and 4 fF on every output, 25 ps of setup and 8 ps of hold uncertainty,
-and 5% derates (10% on the SRAMs) at the slow and fast corners.
+and 5% derates (10% on the SRAMs) at the slow and fast corners. The
+budgets are delays outside the block, in ps, and are the same at both
+rates; at 701.4 ps the block has 241.4 ps of a luma input's period, 321.4 ps
+of a field input's and 366.4 ps of a vector output's, against 381.7, 461.7
+and 506.7 ps at 841.7 ps. Both rates met them in run 35 (setup +24.5 ps at
+SS at 701.4 ps, +147.1 ps at 841.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +420,8 @@ The frame-store fetch that drives ``prev_t*`` and ``next_t*`` must hold a
 minimum rate, or the block falls below one vector every 256 cycles. Each
 luma source must offer at least 64 beats in every window of 256 ``clk``
 cycles, or at least 72 beats per 256 cycles on average (2.376 GB/s and
-2.673 GB/s of eight-byte beats at 1.188 GHz). The field and vector streams
+2.673 GB/s of eight-byte beats at 1.188 GHz, 2.851 GB/s and 3.208 GB/s at
+1.4256 GHz). The field and vector streams
 must keep up as well. This is the bound of the interface specification
 (Function, Throughput).
 
@@ -430,27 +486,27 @@ the chain order to ``build/mvr/results/asap7/mvr/base/scan_chains.txt``.
 .. csv-table::
    :header: "Chain", "Clock", "Flops", "``scan_in`` at x (um)", "``scan_out`` at x (um)"
 
-   0, ``clk``, 722, 18.540, 22.668
-   1, ``clk``, 722, 24.972, 34.572
-   2, ``clk``, 723, 43.116, 57.900
-   3, ``clk``, 722, 62.604, 68.268
-   4, ``clk``, 722, 70.668, 69.900
-   5, ``clk``, 722, 82.092, 91.884
-   6, ``clk``, 722, 94.380, 99.660
-   7, ``clk``, 723, 107.436, 109.356
-   8, ``clk``, 722, 115.500, 121.260
-   9, ``clk``, 722, 125.580, 131.052
-   10, ``clk``, 722, 139.308, 145.548
-   11, ``clk``, 722, 147.660, 150.540
-   12, ``clk``, 722, 152.556, 157.836
-   13, ``clk``, 723, 161.004, 165.324
-   14, ``clk``, 722, 167.148, 174.540
-   15, ``clk``, 722, 176.172, 183.180
-   16, ``pclk``, 261, 150.636, 155.724
+   0, ``clk``, 749, 18.732, 20.844
+   1, ``clk``, 749, 23.820, 26.700
+   2, ``clk``, 748, 44.556, 61.932
+   3, ``clk``, 749, 62.604, 68.076
+   4, ``clk``, 749, 71.244, 78.060
+   5, ``clk``, 749, 91.788, 95.148
+   6, ``clk``, 749, 99.660, 107.436
+   7, ``clk``, 749, 107.628, 112.812
+   8, ``clk``, 748, 117.804, 119.820
+   9, ``clk``, 749, 127.884, 133.740
+   10, ``clk``, 749, 136.044, 142.668
+   11, ``clk``, 749, 147.180, 153.420
+   12, ``clk``, 749, 157.452, 162.252
+   13, ``clk``, 748, 165.132, 170.124
+   14, ``clk``, 749, 172.620, 174.444
+   15, ``clk``, 749, 183.660, 192.108
+   16, ``pclk``, 261, 130.284, 132.300
 
-``scan_en`` drives a tree of 1,049 buffers and inverters with 12,030 loads:
-the scan enable of 11,807 scan flops, both select inputs of the nine scan
-multiplexers, the test enable of the 201 clock gates, and four gates that
+``scan_en`` drives a tree of 1,029 buffers and inverters with 12,487 loads:
+the scan enable of 12,233 scan flops, both select inputs of the nine scan
+multiplexers, the test enable of the 232 clock gates, and four gates that
 hold the synchronized resets inactive while ``scan_en`` is high. The
 functional mode holds it at 0. Scan shift times it as a port:
 
@@ -482,11 +538,11 @@ hand-off SDC of the shift mode carries these delays.
 
 The layout times ``scan_en`` the same way, and its hold repair pads the
 early branches of the tree at the slow and fast corner together, so no
-stage after the layout touches it. In run 27 every shift-mode check passes
-at SS, TT and FF (worst hold +14.8 ps at SS and +9.6 ps at FF over both
-modes), and setup in shift has +409.1 ps at SS. The latest load is reached
-743.7 ps after the pin at SS and the earliest 242.3 ps (``make
-scan-enable-report``).
+stage after the layout touches it. In run 35 every shift-mode check passes
+at SS, TT and FF at both rates (worst hold +18.1 ps at SS and +2.9 ps at FF
+over both modes), and setup in shift has +275.3 ps at SS at 701.4 ps. The
+latest load is reached 734.3 ps after the pin at SS and the earliest
+264.6 ps (``make scan-enable-report``).
 
 Estimates
 ---------
@@ -497,11 +553,13 @@ estimates until better ones exist:
 - The SRAM macros have a typical Liberty view only. Their timing at SS and FF
   is that view with a 10% derate, so every macro path is an estimate.
 - The SRAM power at the virus is taken as the specification's figure,
-  3.5 mW for each 256x64 and 2.0 mW for each 256x32, and not from a
-  characterized model. The power, the supply currents and the IR drop above
+  3.5 mW for each 256x64 and 2.0 mW for each 256x32 at 1.188 GHz, and the
+  same scaled by the clock at 1.4256 GHz, 4.2 mW and 2.4 mW, since each
+  macro is accessed at most once a cycle; it is not from a characterized
+  model. The power, the supply currents and the IR drop above
   depend on it.
 - The DRC deck ran on 69 of the die's 345 windows, which sign-off draws.
-  51,492 markers lie in 15 rules that stock blocks break too and are not
+  50,802 markers lie in rules that stock blocks break too and are not
   judged.
 - ASAP7 has no LVS device deck. Sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no devices, and took the SRAMs as their LEF
@@ -520,7 +578,9 @@ No row stands in ``signoff/pending``. These rows of ``tb/pending`` are open:
    * - ``mutant_read_valid_reset``
      - a lost reset of the window read valid bits survives, because no legal input shows it
    * - ``mutant_bank_clock_enable``
-     - a window bank clock gate stuck on, kept from release 1.1; release 1.2's draw did not take it, and draws ``ce_q`` stuck at 1 in the field memory wrapper instead, which survives with no row of its own because the pending list is locked with the testbench
+     - a window bank clock gate stuck on, kept from release 1.1; sign-off's draw since release 1.2 does not take it
+   * - ``mutant_field_ce_hold``
+     - ``ce_q`` stuck at 1 in the field memory wrapper survives, because it only rewrites or re-reads the last word; a better test needs a bench that counts macro accesses, and waits for a release that unlocks the testbench
    * - ``mutant_final_last_enable``
      - a changed load enable of ``final_last`` in select survives, because the value it holds is the same
    * - ``virus_read_duty``

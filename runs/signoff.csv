@@ -1,18 +1,18 @@
 name,figure,value
 mvr,bench_cycles_per_vector,205
-mvr,cell_area_um2,8655.65
+mvr,cell_area_um2,8882.98
 mvr,core_area_um2,31296.8
 mvr,die_area_um2,32087.7
 mvr,excepted_endpoints,516
 mvr,exceptions,13
-mvr,hold_slack_ns,0.009637
+mvr,hold_slack_ns,0.002949
 mvr,max_delays_ns,0.8417
 mvr,period_ns,0.8417
-mvr,power_mw,51.5487
-mvr,setup_slack_ns,0.049932
-mvr,synth_cells,45355
-mvr,timed_endpoints,61182
-mvr,wire_length_um,314957
+mvr,power_mw,51.8452
+mvr,setup_slack_ns,0.147115
+mvr,synth_cells,46803
+mvr,timed_endpoints,63327
+mvr,wire_length_um,319557
 mvr_4k144,bench_cycles_per_vector,205
 mvr_4k144,cell_area_um2,8882.98
 mvr_4k144,core_area_um2,31296.8
@@ -22,6 +22,7 @@ mvr_4k144,exceptions,13
 mvr_4k144,hold_slack_ns,0.002949
 mvr_4k144,max_delays_ns,0.7014
 mvr_4k144,period_ns,0.7014
+mvr_4k144,power_mw,62.2559
 mvr_4k144,setup_slack_ns,0.024541
 mvr_4k144,synth_cells,46803
 mvr_4k144,timed_endpoints,63327
