@@ -113,6 +113,47 @@ Which of the 16 moved registers made the difference was not traced. The
 move stays. It still judges estimates, not routed
 arrivals.
 
+Worst setup paths
+-----------------
+
+``make timing-report`` at 701.4 ps on trial A's sign-off ``clocks`` folder
+(netlist and SS parasitics of sign-off) and on the routed netlist and
+parasitics kept from trials D, E and G. These sessions read trial G at
+-65.3 ps (TNS -2,950 ps) where the timing above read -62.5 ps, and trial A
+at -53.1 ps against -50.2 ps; the two sets come from different timing
+sessions and were not reconciled. In every trial the worst ends are the
+luma handshake's port registers, behind ``tvalid``'s fan-out to the count
+and ready logic:
+
+.. code-block:: text
+
+   trial A: WNS -53.1 ps, TNS -1,617 ps, 153 failing
+     -53.1  inputs, depth 7: next_tvalid -> u_fetch_next.count_q[1]    BUFx2 INVx4 INVx6 OA211x2 AND2x4 FAx1 AND2x2
+     -46.9  inputs, depth 8: next_tvalid -> u_fetch_next.s_tready      BUFx2 INVx4 INVx6 OA211x2 AO21x1 AO32x1 INVx1 AO22x2
+     -43.3  inputs, depth 7: next_tvalid -> u_fetch_next.count_q[0]    BUFx2 INVx4 INVx6 OA211x2 BUFx3 INVx1 AO33x2
+     -33.3  inputs, depth 5: prev_tvalid -> u_fetch_prev.count_q[1]    BUFx6f OA211x2 AND2x4 FAx1 AND2x2
+     -32.7  inputs, depth 9: field_tvalid -> u_cand.stream_ahead[2]    INVx8x2 FAx1x2 BUFx2 OA211x2 AND2x2 INVx1 AO33x2
+   trial D: WNS -66.1 ps, TNS -2,688 ps, 184 failing
+     -66.1  inputs, depth 7: prev_tvalid -> u_fetch_prev.count_q[1]    BUFx2 INVx4 INVx6 OA211x2 AND2x4 FAx1 AND2x2
+     -59.5  inputs, depth 9: prev_tvalid -> u_fetch_prev.s_tready      INVx1x2 BUFx2 INVx4 INVx6 OA211x2 OR4x1 AO32x1 AO22x2
+     -54.5  inputs, depth 7: next_tvalid -> u_fetch_next.count_q[1]    BUFx2 INVx4 INVx6 OA211x2 AND2x4 FAx1 AND2x2
+     -54.0  inputs, depth 7: prev_tvalid -> u_fetch_prev.write_q       INVx1x2 BUFx2 INVx4 INVx6 OA211x2 AO33x2
+     -53.4  inputs, depth 7: prev_tvalid -> u_fetch_prev.count_q[0]    INVx1x2 BUFx2 INVx4 INVx6 OA211x2 AO33x2
+   trial E: WNS -54.8 ps, TNS -3,245 ps, 223 failing
+     -54.8  inputs, depth 7: next_tvalid -> u_fetch_next.count_q[1]    AND2x2x2 BUFx2 INVx4 INVx6 OA211x2 FAx1
+     -44.7  inputs, depth 8: next_tvalid -> u_fetch_next.s_tready      BUFx2 INVx4 INVx6 OA211x2 AO21x1 AO32x1 INVx1 AO22x2
+     -39.2  inputs, depth 7: next_tvalid -> u_fetch_next.write_q       BUFx2 INVx4 INVx6 OA211x2 BUFx3 AO221x1 INVx1
+     -33.2  inputs, depth 5: prev_tvalid -> u_fetch_prev.count_q[1]    BUFx6f OA211x2 AND2x4 FAx1 AND2x2
+     -31.5  inputs, depth 9: field_tvalid -> u_cand.stream_ahead[2]    FAx1x2 BUFx2 OA211x2 INVx6 INVx8 AND2x2 INVx1 AO33x2
+   trial G: WNS -65.3 ps, TNS -2,950 ps, 208 failing
+     -65.3  inputs, depth 7: prev_tvalid -> u_fetch_prev.count_q[1]    BUFx2 INVx4 INVx6 OA211x2 AND2x4 FAx1 AND2x2
+     -60.8  inputs, depth 9: prev_tvalid -> u_fetch_prev.s_tready      BUFx2 INVx4 INVx6 OA211x2 INVx2 OR4x1 AO32x1 INVx1 AO22x2
+     -57.8  inputs, depth 7: next_tvalid -> u_fetch_next.count_q[1]    AND2x2x2 BUFx2 INVx4 INVx6 OA211x2 FAx1
+     -53.2  inputs, depth 8: prev_tvalid -> u_fetch_prev.write_q       INVx2x3 BUFx2 INVx4 INVx6 OA211x2 AO33x2
+     -52.7  inputs, depth 8: prev_tvalid -> u_fetch_prev.count_q[0]    INVx2x3 BUFx2 INVx4 INVx6 OA211x2 AO33x2
+
+Trials B, C and F were not kept, so their paths were not read.
+
 Not checked
 -----------
 

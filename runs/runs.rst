@@ -400,12 +400,24 @@ the commit named.
      - 54,109
      - -
      - ``014-grade.rst``
+   * - 35
+     - 2d315d0 (commit 6a61cd2)
+     - release 2.0: make signoff from an empty build folder, PASS at 701.4 and 841.7 ps
+     - +24.5 (+147.1 at 841.7)
+     - 0
+     - +2.9
+     - 2
+     - 0
+     - 54,109
+     - 8,883.0
+     - ``016-release20.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
 full sign-off of each configuration (run 17), which sign-off's record check
-compares later runs against; from run 27 on its ``mvr`` rows are release
-1.2's, and its ``mvr_eco1`` rows stay those of release 1.1's ECO
+compares later runs against; from run 27 on its ``mvr`` rows were release
+1.2's, and from run 35 on its ``mvr`` and ``mvr_4k144`` rows are release
+2.0's, and its ``mvr_eco1`` rows stay those of release 1.1's ECO
 configuration, which left main with release 1.2. From run 14 on, the hold
 column is the worst hold at FF over both modes, ``scan_en`` included. In
 runs 14 to 17 overflow is that of release 1.0's global route, which the

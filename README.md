@@ -10,7 +10,7 @@ twelve SRAM macros, with an APB register bank on its own clock.
 
 ![Routed layout of mvr, cells coloured by unit](runs/layout.png)
 
-The routed block of release 1.2 (run 27), drawn by `make layout-picture`. The window macros
+The routed block of release 2.0 (run 35), drawn by `make layout-picture`. The window macros
 of the previous frame (dark grey) form the south row and those of the next
 frame the north row on the west side, the four narrow field memories sit
 north of centre, and the PLL keep-out is the empty square outlined in red at
@@ -21,107 +21,98 @@ top level with the clock tree light grey.
 
 ## Targets and results
 
-**Release 1.2 (commit 16548c6) is the signed-off release.** Release 2.0,
-which adds the 4K144 grade (1.4256 GHz, 701.4 ps) on the same outline and
-signs one database off at both rates, is under way and not signed off
-(doc/plan.rst, 4K144 speed grade; runs/014-grade.rst). Until it passes,
-release 1.2 is built by checking out commit 16548c6 and running
-`make signoff` there. The working tree already builds at 701.4 ps, and
-`signoff/mvr.toml` carries release 2.0's goals at 1.188 GHz.
+**Release 2.0 is the signed-off release**: one database signed off at
+1.4256 GHz (4K144, `clk` at 701.4 ps, `signoff/mvr_4k144.toml`) and at
+1.188 GHz (4K120, 841.7 ps, `signoff/mvr.toml`). One `make signoff` from a
+clean checkout of commit 6a61cd2 with an empty build folder gave **SIGNOFF
+PASS** on both configurations (28 passed each, with `--record`) and every own
+check passed (run 35, runs/016-release20.rst). `signoff run --release` on
+that build from the repository at commit 12769ea, which differs from
+6a61cd2 only in documents and `runs/signoff.csv`, then gave **SIGNOFF
+PASS** on both (29 passed each, the lock and record checks included), and
+**release 2.0 is commit 12769ea** (tag `v2.0`). Release 1.2 is still built
+by checking out commit 16548c6 (tag `v1.2`) and running `make signoff`
+there.
 
-Release 2.0 so far (runs/014-grade.rst). The RTL gained port stages on the
-luma and field inputs (commits 4415c38 and 2d315d0), whose paths missed the
-shorter period by up to 54 ps in run 29; nothing else in the pipeline
-changed. Figures are from run 34 (flow of commit 536e3f5):
+Against release 1.2 the RTL gained a port stage of registers behind the
+luma inputs (with a four-beat buffer in each window fetch, commit 4415c38)
+and behind the field input (commit 2d315d0), because release 1.2's database
+missed 701.4 ps by 90.4 ps with 4,092 failing endpoints (run 28) and its RTL
+laid out at 701.4 ps still missed by 54 ps on the stream inputs (run 29).
+Function, ports, vectors and LANES = 16 are unchanged, and a vector still
+takes 205 cycles. The layout is built at 701.4 ps with lower repair margins
+and hold repair against the stream inputs (runs/014-grade.rst); outline,
+keep-out, pin sides, bumps and grid are release 1.2's. The plan is in
+doc/plan.rst (4K144 speed grade) and its review in doc/design_review.rst
+(K1 to K5).
 
-| Target at 1.4256 GHz | Goal | Run 34 | Status |
-|---|---|---|---|
-| functional setup at SS | at least +14 ps, TNS 0 | +24.5 ps, TNS 0 (sign-off slack) | met in `--only slack,clocks` |
-| hold, both modes, SS to FF, `scan_en` timed | not negative | +2.9 ps at FF, +18.1 ps at SS | met in `--only slack,clocks` |
-| main-domain skew | at most 72 ps at each corner | 48.3 / 32.8 / 25.4 ps at SS / TT / FF; sign-off 41.8 ps; port registers within 23.0 ps | met by `make check-skew` and `--only clocks` |
-| SLVT share | at most 32% | 5.7% of 54,109 cells | met by `make check-cells` |
-| throughput | at most 256 cycles a vector (205 in release 1.2) | 205 | bench on the RTL of both port stages |
-| power at the virus, 1.188 GHz | `power_mw` at most 53.1 (cells 10% over release 1.2's 15.41 mW) | 51.845 mW, cells 15.70 mW (+1.9%) | met in `signoff/mvr.toml --only power` |
-| every other check, both configurations | SIGNOFF PASS | `signoff/mvr_4k144.toml` in full on run 34: 26 passed, power and IR failed because the bench ran at 841.7 ps (fixed in the configuration, not rerun); `signoff/mvr.toml` only `--only power` | open |
+Every figure below is from run 35 at commit 6a61cd2: sign-off `full`
+(1.188 GHz), `full_4k144` (1.4256 GHz) or the own checks on the same build.
+All targets of the specification and of release 2.0 are closed.
 
-Release 1.2 recovers power from release 1.1: synthesis gates 60 register
-groups with 179 clock gates beside the RTL's 22 unit gates, the SRAM
-wrappers and the window read path gained load enables so that their widest
-registers can be gated, cells with spare setup slack move to the regular
-threshold after routing, and the flow times `scan_en` itself, so no ECO
-stage is needed (runs/013-release12.rst, doc/plan.rst, Clock gating). One
-`make signoff` from a clean checkout of commit 541cf8b with an empty build
-folder gave **SIGNOFF PASS** on `signoff/mvr.toml` (27 passed, with
-`--record`) and every own check passed (run 27). `signoff run signoff/mvr.toml --release` on that
-build at commit 16548c6 then gave **SIGNOFF PASS** (29 passed, the lock and
-record checks included), and **release 1.2 is commit 16548c6**
-(runs/013-release12.rst). Of the commits after it, 47aef43 and fb396c7
-also changed `flow/cts_finish.tcl` (the port-register walk and the search
-for the nearest tree net); the flow rebuilt after each gave a DEF and a
-netlist equal to run 27's, so release 1.2's database is unchanged.
+| Target | Limit or goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
+|---|---|---|---|---|---|
+| main clock, functional setup at SS | +14 ps at 701.4 ps, +42 ps at 841.7 ps, TNS 0 | +24.5 ps, TNS 0 | +147.1 ps, TNS 0 | sign-off slack, goals | closed |
+| hold, both modes, `scan_en` timed | not negative at SS and FF, 8 ps uncertainty | +18.1 ps SS, +2.9 ps FF | the same | sign-off slack | closed |
+| APB clock, scan shift | 10 ns, 10 ns | shift setup +275.3 ps at SS | +415.6 ps | sign-off slack | closed |
+| OCV, uncertainty | 5% (10% on SRAMs), 25 / 8 ps | in every mode and corner | the same | sign-off sdc | closed |
+| port budgets | luma 460 ps, field 380 ps, vectors 335 ps, APB 5 ns | met, port registers within 23.0 ps of their mean at SS | met | sign-off slack, clocks | closed |
+| main-domain skew | at most 80 ps at each corner with 8 ps left (72) | 48.3 ps SS, 32.8 TT, 25.4 FF | the same tree | `make check-skew`, sign-off goal (41.8 ps) | closed, 31.7 ps under the 80 ps limit at SS |
+| power at the virus | `power_mw` at most 53.1 at 1.188 GHz (cells 10% over release 1.2's 15.41 mW) | 62.26 mW, cells 18.74 mW | 51.85 mW, cells 15.70 mW (+1.9%) | sign-off power, goal | closed (estimate) |
+| cells' power at the workload | 10% over release 1.2's 14.815 mW at 1.188 GHz, by the same script | 18.002 mW | 15.066 mW (+1.7%) | `make power-report`, `make check-power-workload` | closed |
+| static IR | 2.4% per rail at the virus (3% at 1.25 times) | 1.82% VSS, 1.31% VDD (2.27%, 1.63% at 1.25 times) | 1.52% VSS, 1.09% VDD | sign-off ir | closed (estimate) |
+| SLVT share | at most 32% | 5.68% (LVT 5.25%) | the same cells | `make check-cells` | closed |
+| throughput | at most 256 cycles a vector (205 in release 1.2) | 205 | 205 | bench `+test=workload`, goals | closed |
+| cells | about 50,000, at most 100,000 | 46,803 synthesized, 54,109 placed, cell area 8,883.0 um2 | the same | sign-off size | closed |
+| outline | at most 32,100 um2, near 1.6:1 | 226.80 x 141.48 um, 32,088 um2, 51.2% of the core in cells | the same | sign-off goals, `make check-floorplan-routed` | closed |
+| PLL keep-out | a tenth of the die, northeast, no cells, straps or bumps | 57.24 um square (10.2%), empty, closed to routing, open in the abstract | the same | `make check-floorplan-routed`, `make check-views` | closed |
+| pin sides | luma and field west, vectors east, APB, scan, clocks south | all 329 pins | the same | `make check-floorplan-routed` | closed |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | the same | sign-off routing, own check | closed |
+| bumps | each rail on a 50 um pitch | 13 VDD, 10 VSS, none over the keep-out | the same | `make check-floorplan-routed` | closed |
+| scan | 16 chains on clk, 1 on pclk, full | 16 x 748 to 749 and 261 flops, every bit shifts through | the same | `make check-scan` | closed |
+| reset | no control output unknown after reset | none, on RTL and routed netlist; bench passes from random starts | the same | `make check-reset`, `check-reset-netlist`, `check-random-start` | closed |
+| routing and layout | DRC, LVS as a stock block | 0 router violations, DRC and LVS pass | the same | sign-off | closed |
+| equivalence | netlist equal to the RTL | equivalent, clock gates included | the same | sign-off equiv, `make equiv` | closed |
+| bench, coverage, mutants | sign-off's bars | 11 of 11 runs at 701.4 ps, 99.66% lines, 98.29% branches, 28 of 30 mutants | 11 of 11 at 841.7 ps, the same | sign-off function | closed |
+| hand-off views | GDS, LEF, Liberty SS, TT, FF, netlist, SPEF, SDC a rate, mode and corner, virus stimulus | built and read back; the SDCs reproduce sign-off's worst slacks to 0.01 ps | the same | `make views`, `make check-views`, `make check-handoff-sdc` | closed |
 
-Release 1.1 (commit 9904ed1, runs/012-eco1.rst) is release 1.0's database
-with ECO 1. Its RTL, constraints, flow, ECO stage and sign-off
-configurations stand at that commit, and a checkout of it rebuilds and
-judges it with its own `make signoff`. The figures that rest on the SRAMs
-(their paths, power and IR drop) are estimates, because the memories have a
-typical timing view only and a specified power.
+Release 1.2's figures beside these, by unit and path group, are in
+runs/016-release20.rst: at 1.188 GHz setup went from +49.9 to +147.1 ps and
+the spread at SS from 78.7 to 48.3 ps, for 928 more cells (+2.6% cell area)
+and 5.68% SLVT against 2.75%. The figures that rest on the SRAMs (their
+paths, power and IR drop) are estimates, because the memories have a
+typical timing view only and a specified power, scaled by the clock at
+1.4256 GHz. The port-register move after the clock tree stays, since
+leaving it out cost 12 ps of setup in a trial, but it still judges
+estimated, not routed, arrivals.
 
-The RTL was frozen at commit 6914fcc and changed once since, at commit
-8666c75, which gives the SRAM wrappers' access registers and the window read
-path load enables; nothing at the ports changes. The outline is the
-specification's locked goal: 226.80 by 141.48 um, 32,088 um2 (at most
-32,100), with the PLL keep-out a 57.24 um square at the northeast corner.
+Release 1.2 (commit 16548c6, runs/013-release12.rst) was the signed-off
+release at 1.188 GHz until release 2.0; a checkout of that commit rebuilds
+and judges it with its own `make signoff`. Of the commits after it, 47aef43
+and fb396c7 changed `flow/cts_finish.tcl` (the port-register walk and the
+search for the nearest tree net); the flow rebuilt after each gave a DEF
+and a netlist equal to run 27's, so release 1.2's database is unchanged by
+them. Release 1.1 (commit 9904ed1, runs/012-eco1.rst) is release 1.0's
+database with ECO 1, and its commit likewise rebuilds and judges it.
 
-Every figure is from run 27 at commit 541cf8b: sign-off `full` or the own
-checks on its build. All targets of the specification and of release 1.2
-are closed.
-
-| Target | Limit | Measured | Measured by | Status |
-|---|---|---|---|---|
-| cells' power at the virus | at most 52.7 mW in all (cells 20% below release 1.1's 20.72 mW) | 51.55 mW, cells 15.41 mW (-25.6%) | sign-off power, goal | closed (estimate) |
-| cells' power at the workload | 20% below release 1.1's 20.050 mW by the same script | 14.815 mW (-26.1%) | `make check-power-workload` | closed |
-| main clock, functional | 841.7 ps (1.188 GHz), setup at least +42 ps at SS | setup slack +49.9 ps at SS, TNS 0 | sign-off slack, goal | closed |
-| hold, both modes | at SS and FF, 8 ps uncertainty, `scan_en` included | +9.6 ps at FF, +14.8 ps at SS | sign-off slack | closed |
-| APB clock, scan shift | 10 ns, 10 ns | setup +409.1 ps in shift at SS | sign-off slack | closed |
-| `scan_en` in scan shift | 0 to half the shift period, from each clock's edge at its pin | met at every load, closed by the flow's own repair | sign-off slack | closed |
-| OCV, uncertainty | 5% (10% on SRAMs), 25 / 8 ps | in every mode and corner | sign-off sdc | closed |
-| port budgets | luma 460 ps, field 380 ps, vectors 335 ps, APB 5 ns | met, port registers within 16.0 ps of their mean at SS | sign-off slack, clocks | closed |
-| main-domain skew | at most 80 ps at each corner, gate levels in | 78.7 ps SS, 47.9 TT, 36.3 FF | `make check-skew`, sign-off goal (56.8 ps) | closed, 1.3 ps to spare at SS |
-| SLVT share | at most 32% | 2.75% (8.67% in release 1.1) | `make check-cells` | closed |
-| throughput | 256 cycles a vector, 205 as release 1.1 | 205 | bench `+test=workload`, goals | closed |
-| cells | about 50,000 | 45,355 synthesized at 16 lanes, 53,181 placed, cell area 8,655.7 um2 | sign-off size | closed |
-| outline | near 1.6:1, 54% over the core less the keep-out at RTL freeze, at most 32,100 um2 | 226.80 x 141.48 um (1.603:1), 32,088 um2, 52.98% at the start with the gated netlist | sign-off goals, `make check-floorplan-routed` | closed |
-| PLL keep-out | a tenth of the die, northeast, no cells, straps or bumps | 57.24 um square (10.2%), empty, closed to routing, open in the abstract | `make check-floorplan-routed`, `make check-views` | closed |
-| pin sides | luma and field west, vectors east, APB, scan, clocks south | all 331 pins | `make check-floorplan-routed` | closed |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | sign-off routing, own check | closed |
-| bumps | each rail on a 50 um pitch | 13 VDD, 10 VSS, none over the keep-out | `make check-floorplan-routed` | closed |
-| static IR | 3% per rail at 1.25 times the virus (2.4% at the virus) | 1.56% VSS, 1.21% VDD at the virus (1.95% and 1.52% at 1.25 times) | sign-off ir | closed (estimate) |
-| scan | 16 chains on clk, 1 on pclk, full | 16 x 722 to 723 and 261 flops, every bit shifts through, every clock gate open in shift | `make check-scan` | closed |
-| reset | no control output unknown after reset | none, on RTL and routed netlist; bench passes from three random starts | `make check-reset`, `check-reset-netlist`, `check-random-start` | closed |
-| routing and layout | DRC, LVS as a stock block | 0 router violations, DRC and LVS pass, overflow 1 | sign-off | closed |
-| equivalence | netlist equal to the RTL | equivalent, clock gates included | sign-off equiv, `make equiv` | closed |
-| bench, coverage, mutants | sign-off's bars | 11 of 11 runs, 99.66% lines, 98.26% branches, 28 of 30 mutants | sign-off function | closed |
-| hand-off views | GDS, LEF, Liberty SS, TT, FF, netlist, SPEF, SDC, virus stimulus | built and read back; the SDCs stand alone and reproduce sign-off's worst slacks to 0.01 ps | `make views`, `make check-views`, `make check-handoff-sdc` | closed |
-
-The IR aim of a quarter of margin, 1.8% per rail at the virus, is met. The
-8-lane build is not provided: the RTL refuses any lane count but 16 at
+The 8-lane build is not provided: the RTL refuses any lane count but 16 at
 elaboration (`make check-lanes`). Open items are listed in `tb/pending`,
-which is locked with the testbench for this release: a luma source at
-exactly the lowest rate the interface allows is not run, the virus read
-duty below, and mutant rows. Three mutants survive sign-off's mutant runs
-(two that no legal input shows at the ports, and `ce_q` stuck at 1 in the
-field memory wrapper, which with the new load enables only rewrites or
-re-reads the last word); the third has no row or test of its own, because
-the testbench and its pending list are locked for this release. The power
-virus reads each window macro in 63.2% of its cycles, the most the schedule
-allows, where the statement of work has every window macro read each cycle
-(runs/009). The DRC deck ran on the 69 of 345 windows that sign-off draws, and
-ASAP7's LVS traces metal to the cells' pins without a device deck. In scan
-shift the tester must clock `clk` and `pclk` from one edge, hold the resets
-high while `scan_en` changes, and load 1 into both stages of both reset
-synchronizers (doc/integration.rst, Scan); no timing simulation of a shift
-was run.
+which is locked with the testbench: a luma source at exactly the lowest rate
+the interface allows is not run, the virus read duty below, and three
+mutant rows. Three mutants survive sign-off's mutant runs (two that no legal
+input shows at the ports, and `ce_q` stuck at 1 in the field memory
+wrapper, which only rewrites or re-reads the last word; its better test
+waits for a release that unlocks the testbench). The power virus reads each
+window macro in 63.2% of its cycles, the most the schedule allows, where the
+statement of work has every window macro read each cycle (runs/009). The
+DRC deck ran on the 69 of 345 windows that sign-off draws, and ASAP7's LVS
+traces metal to the cells' pins without a device deck. In scan shift the
+tester must clock `clk` and `pclk` from one edge, hold the resets high while
+`scan_en` changes, and load 1 into both stages of both reset synchronizers
+(doc/integration.rst, Scan); no timing simulation of a shift was run. The
+field stream loses a cycle now and then while it drops words before `tuser`
+in a one-block frame, and at a row end with two rows held when the source
+has gaps (doc/plan.rst, 4K144 speed grade).
 
 ## Using the repository
 
@@ -134,8 +125,10 @@ flow through global placement with its gate (unconstrained endpoints,
 constraints that match nothing, macros, supplies), the equivalence of the
 placed netlist with the RTL, the early sign-off on the placed DEF, the
 floorplan and scan check, and the bad inputs that each own check must fail
-on. On a clean clone of commit 8974338 with an empty HOME it passed in 27
-minutes on 4 cores, beside a sign-off run.
+on. The 4K144 configuration's lock and design description are checked as
+well, and that the description is current (`make check-designs`). On a
+clean clone of commit 12769ea with an empty HOME it passed in 30 minutes on
+4 cores (`CI_JOBS=4`), beside a sign-off run.
 Other targets:
 
 | Target | Result |
@@ -177,8 +170,9 @@ their versions and which step each one runs.
 | `constraints/` | functional and shift-mode constraints, and the flow's constraints |
 | `flow/` | the flow settings, the list of gated register groups, and the floorplan, macro, power-grid, scan, clock-tree, threshold recovery, export and power-report scripts and rules |
 | `scripts/` | own checks and generators (bumps, floorplan check, SLVT share, clock skew, IR maps, power report and hold duty, workload power check) |
-| `signoff/` | the sign-off configuration with release 1.2's goals, the specification's limits, and the locked limits of ECO 1, kept for release 1.1's commit |
+| `signoff/` | the sign-off configurations of both rates (`mvr.toml` at 1.188 GHz, `mvr_4k144.toml` at 1.4256 GHz) with release 2.0's goals, what they share (`mvr_common.toml`), the specification's limits of both rates, and the locked limits of ECO 1, kept for release 1.1's commit |
+| `designs/` | the design description at 1.4256 GHz, written from `design.json` by `make designs` |
 | `doc/` | the interface specification, the plan, the integration notes and the design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the last recorded sign-off of each configuration |
 | `tests/cases/` | the bad inputs of the own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
