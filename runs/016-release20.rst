@@ -391,9 +391,21 @@ IR_CONFIG=signoff/mvr_4k144.toml``), VDD and then VSS:
 The worst VSS drop is at the southwest window macro row's read registers
 (``u_win_prev.read_q``, 26.5, 7.6 um), and the worst VDD drop at the north
 end of the channel between two next-frame window macros
-(``u_fetch_next.wr_odd``, 63.6, 139.6 um). The layout is run 34's picture,
-runs/014-layout.png, which ``make layout-picture`` draws again unchanged
-(runs/layout.png).
+(``u_fetch_next.wr_odd``, 63.6, 139.6 um).
+
+The routed layout of run 35, drawn by ``make layout-picture``, the same
+picture as run 34's (runs/014-layout.png), since the DEF is the same:
+
+.. image:: layout.png
+
+Pins keep release 1.2's sides and regions, but the pin placer put 104 of
+them at other spots inside their regions: 67 of the 68 ``prev_t*`` pins
+moved, and the group now spans
+45.132 to 57.228 um on the west edge (62.124 in release 1.2), the 34 scan
+pins 18.732 to 192.108 um and ``scan_en`` 8.364 um on the south edge, and
+``pwrite`` and one ``pwdata`` bit moved inside the APB span. No report gives
+reason for the move, and fixing them at release 1.2's spots was not tried
+(``pin_spots`` in ``tb/pending``).
 
 Release
 -------
@@ -447,6 +459,9 @@ Not checked
   701.4 ps.
 - The port-register move after the clock tree still judges estimated, not
   routed, arrivals (runs/014-grade.rst).
+- The SRAM gates' net choice, release 1.2's skew cause, is unchanged
+  (``sram_gate_net_choice``), and the port-register move judges estimates
+  (``port_register_move``), both in ``tb/pending``.
 - ``mutant_field_ce_hold`` (``ce_q`` stuck at 1 in the field memory wrapper)
   survives with the two older survivors, and waits in ``tb/pending`` for a
   release that unlocks the testbench.

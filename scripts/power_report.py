@@ -4,8 +4,8 @@ timer's power of every cell, and the virus against sign-off's figures."""
 
 import argparse
 import json
-import re
 import os
+import re
 import sys
 from collections import defaultdict
 

@@ -48,13 +48,16 @@ doc/plan.rst (4K144 speed grade) and its review in doc/design_review.rst
 
 Every figure below is from run 35 at commit 6a61cd2: sign-off `full`
 (1.188 GHz), `full_4k144` (1.4256 GHz) or the own checks on the same build.
-All targets of the specification and of release 2.0 are closed.
+All targets of the specification and every goal of release 2.0 are
+closed; three requests of the release that are not figures stay open, in
+the last rows and in `tb/pending`.
 
 | Target | Limit or goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
 |---|---|---|---|---|---|
 | main clock, functional setup at SS | +14 ps at 701.4 ps, +42 ps at 841.7 ps, TNS 0 | +24.5 ps, TNS 0 | +147.1 ps, TNS 0 | sign-off slack, goals | closed |
 | hold, both modes, `scan_en` timed | not negative at SS and FF, 8 ps uncertainty | +18.1 ps SS, +2.9 ps FF | the same | sign-off slack | closed |
 | APB clock, scan shift | 10 ns, 10 ns | shift setup +275.3 ps at SS | +415.6 ps | sign-off slack | closed |
+| `scan_en` in scan shift | 0 to half the shift period, from each clock's edge at its pin | met at every load, latest load 734.3 ps and earliest 264.6 ps after the pin at SS | the same | sign-off slack, `make scan-enable-report` | closed |
 | OCV, uncertainty | 5% (10% on SRAMs), 25 / 8 ps | in every mode and corner | the same | sign-off sdc | closed |
 | port budgets | luma 460 ps, field 380 ps, vectors 335 ps, APB 5 ns | met, port registers within 23.0 ps of their mean at SS | met | sign-off slack, clocks | closed |
 | main-domain skew | at most 80 ps at each corner with 8 ps left (72) | 48.3 ps SS, 32.8 TT, 25.4 FF | the same tree | `make check-skew`, sign-off goal (41.8 ps) | closed, 31.7 ps under the 80 ps limit at SS |
@@ -66,7 +69,7 @@ All targets of the specification and of release 2.0 are closed.
 | cells | about 50,000, at most 100,000 | 46,803 synthesized, 54,109 placed, cell area 8,883.0 um2 | the same | sign-off size | closed |
 | outline | at most 32,100 um2, near 1.6:1 | 226.80 x 141.48 um, 32,088 um2, 51.2% of the core in cells | the same | sign-off goals, `make check-floorplan-routed` | closed |
 | PLL keep-out | a tenth of the die, northeast, no cells, straps or bumps | 57.24 um square (10.2%), empty, closed to routing, open in the abstract | the same | `make check-floorplan-routed`, `make check-views` | closed |
-| pin sides | luma and field west, vectors east, APB, scan, clocks south | all 329 pins | the same | `make check-floorplan-routed` | closed |
+| pin sides | luma and field west, vectors east, APB, scan, clocks south | all 331 pins | the same | `make check-floorplan-routed` | closed |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | the same | sign-off routing, own check | closed |
 | bumps | each rail on a 50 um pitch | 13 VDD, 10 VSS, none over the keep-out | the same | `make check-floorplan-routed` | closed |
 | scan | 16 chains on clk, 1 on pclk, full | 16 x 748 to 749 and 261 flops, every bit shifts through | the same | `make check-scan` | closed |
@@ -75,6 +78,9 @@ All targets of the specification and of release 2.0 are closed.
 | equivalence | netlist equal to the RTL | equivalent, clock gates included | the same | sign-off equiv, `make equiv` | closed |
 | bench, coverage, mutants | sign-off's bars | 11 of 11 runs at 701.4 ps, 99.66% lines, 98.29% branches, 28 of 30 mutants | 11 of 11 at 841.7 ps, the same | sign-off function | closed |
 | hand-off views | GDS, LEF, Liberty SS, TT, FF, netlist, SPEF, SDC a rate, mode and corner, virus stimulus | built and read back; the SDCs reproduce sign-off's worst slacks to 0.01 ps | the same | `make views`, `make check-views`, `make check-handoff-sdc` | closed |
+| SRAM clock spread, fixed at its cause | the field SRAMs' late gates of release 1.2 | cause traced (gates pick their tree net without their own load); the trials that fixed it moved the late end elsewhere, so the net choice is unchanged, and the spread is met without it | the same | runs/015-clock-tree-grade.rst | open (`sram_gate_net_choice`) |
+| port-register move after the tree | judges routed arrivals and shows its gain, or is taken out | kept, still judging estimated arrivals; leaving it out cost 12 ps of setup in trial G | the same | runs/015-clock-tree-grade.rst | open (`port_register_move`) |
+| pins as release 1.2 has them | unless a report gives reason | sides and regions unchanged; 104 pins sit at other spots in their regions, chosen by the pin placer, with no report giving reason | the same | pin positions of run 27's and run 35's DEF | open (`pin_spots`) |
 
 Release 1.2's figures beside these, by unit and path group, are in
 runs/016-release20.rst: at 1.188 GHz setup went from +49.9 to +147.1 ps and
@@ -98,8 +104,8 @@ database with ECO 1, and its commit likewise rebuilds and judges it.
 The 8-lane build is not provided: the RTL refuses any lane count but 16 at
 elaboration (`make check-lanes`). Open items are listed in `tb/pending`,
 which is locked with the testbench: a luma source at exactly the lowest rate
-the interface allows is not run, the virus read duty below, and three
-mutant rows. Three mutants survive sign-off's mutant runs (two that no legal
+the interface allows is not run, the virus read duty below, three
+mutant rows, and the three open requests of the table. Three mutants survive sign-off's mutant runs (two that no legal
 input shows at the ports, and `ce_q` stuck at 1 in the field memory
 wrapper, which only rewrites or re-reads the last word; its better test
 waits for a release that unlocks the testbench). The power virus reads each
