@@ -186,8 +186,8 @@ first beat of the frame. A stream that has taken all beats of its frame
 (H x (W+14) strips, or H x W field words) holds ``tready`` low until the next
 frame opens.
 
-The sizes and penalties in use during a frame are those of the set taken at
-its start. APB writes during a frame change only the programmed registers,
+The sizes, penalties and controls in use during a frame are those of the set
+taken at its start. APB writes during a frame change only the programmed registers,
 never the set in use.
 
 Malformed input
@@ -315,6 +315,16 @@ A neighbour whose column is outside 0..W-1 or whose row is outside 0..H-1 is
 absent: its vector is (0, 0) and its class counts as clear. Absent words are
 never read from memory, so contents of an earlier frame or of power-up never
 reach an output.
+
+From release 2.1, CONTROL.temporal_off drops the previous field for a frame,
+for example the first frame after a scene cut. In a frame whose set in use
+has ``temporal_off`` high, every ``T(a, b)`` is absent as above, whatever its
+position, both as the base of a temporal candidate and as the base of an
+update. Candidate indices, types, type penalties, the draws and the schedule
+are the same in both settings. The field stream is still taken whole, with
+the same ``tready`` and ``ERROR`` rules, so the previous-field memories hold
+the frame's field and the next frame with ``temporal_off`` low sees its own
+field input.
 
 Random updates come from a 16-bit Galois LFSR with taps 0xB400: a draw
 returns ``U[s & 15]`` for the state ``s`` and then steps
@@ -525,13 +535,25 @@ bit 0 low completes normally and does nothing.
      - RO
      - frames finished since ``rst_n``, 15:0
      - 0
+   * - 0x030
+     - CONTROL (release 2.1)
+     - RW
+     - temporal_off 0 (the previous field is not used, see Candidates)
+     - 0
 
 ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is high in both.
 
 A write of 1 to COMMIT while a commit is pending completes with ``pslverr``.
-A commit copies SIZE, PENALTY, OCCLUSION, UNRELIABLE and SEED as they are at
-the write into a held set, which the ``clk`` side takes whole at the next
-frame boundary (see Frames and register sets).
+A commit copies SIZE, PENALTY, OCCLUSION, UNRELIABLE, SEED and CONTROL as
+they are at the write into a held set, which the ``clk`` side takes whole at
+the next frame boundary (see Frames and register sets). A write to CONTROL
+therefore acts on the frames after the next commit is taken, like a write to
+any other register of the set.
+
+Release 2.0 has no CONTROL register. There an access to 0x030 completes with
+``pslverr`` high and reads 0, as for any address outside the table, while in
+release 2.1 a read of 0x030 completes without ``pslverr``. Software can tell
+the two releases apart by that read.
 
 Status reads
 ~~~~~~~~~~~~
@@ -604,17 +626,17 @@ and ``pready`` is low from the assertion of ``presetn``.
      - Effect
    * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - the frame in progress is abandoned; the set in use returns to the reset values of the registers; FRAMES and STATUS.set clear; a commit pending on the ``pclk`` side is taken whole at the first boundary after the release; the ``pclk`` registers are unchanged, and STATUS and FRAMES show the change as given in Status reads
+     - the frame in progress is abandoned; the set in use returns to the reset values of the registers (so ``temporal_off`` is 0 in release 2.1); FRAMES and STATUS.set clear; a commit pending on the ``pclk`` side is taken whole at the first boundary after the release; the ``pclk`` registers are unchanged, and STATUS and FRAMES show the change as given in Status reads
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
-     - the registers return to their reset values; a pending commit is either taken whole by the ``clk`` side or dropped; the frame in progress and the set in use are unchanged; a status transfer under way is either delivered after the release or repeated; STATUS and FRAMES read 0 until a status transfer lands (see Status reads)
+     - the registers return to their reset values (CONTROL included in release 2.1); a pending commit is either taken whole by the ``clk`` side or dropped; the frame in progress and the set in use are unchanged; a status transfer under way is either delivered after the release or repeated; STATUS and FRAMES read 0 until a status transfer lands (see Status reads)
    * - both
      - the longer of the two
      - as after power-up
 
 With no commit pending, the first frame after ``rst_n`` alone therefore runs
-at 240 by 135 blocks with the reset values of PENALTY, OCCLUSION, UNRELIABLE
-and SEED, whatever the programmed registers hold.
+at 240 by 135 blocks with the reset values of PENALTY, OCCLUSION, UNRELIABLE,
+SEED and CONTROL, whatever the programmed registers hold.
 
 The first transfer after a reset can come in the first cycle after its
 release: on ``pclk`` a setup phase, on ``clk`` a ``tuser`` beat once the

@@ -1057,6 +1057,121 @@ and the port registers come within 23.0 ps of their mean against the 20 ps
 that the port budgets assume, which sign-off's 35.07 ps bound covers but
 the budget table does not.
 
+ECO 2: temporal candidates off
+------------------------------
+
+At a scene cut the previous field describes the old scene, and its temporal
+candidates pull the first frame after the cut towards wrong vectors. Release
+2.1 adds CONTROL.temporal_off (doc/interface.rst, Registers), which the
+firmware sets for that frame, and the block then treats every ``T(a, b)`` as
+absent. Release 2.0 is signed off, so the change is made as a functional ECO
+on its routed database: ``rtl/`` and the flow stay as they are and still build
+release 2.0, the RTL change is a patch in ``eco/`` that make applies to a copy,
+and a script in ``eco/`` adds the difference to the routed database.
+
+Where the change sits
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+   * - register bank, ``pclk``
+     - one flop ``control_reg``, loaded by a write to 0x030 with ``pwdata[0]`` and cleared by ``presetn``; 0x030 joins the decode, so it no longer refuses, and bit 0 of its read value is ``control_reg``
+   * - held set, ``pclk``
+     - ``config_t`` gains ``temporal_off`` as its top field, bit 93, so the 93 existing bits keep their numbers and their register names; ``held[93]`` loads on the same commit gate as the rest
+   * - crossing
+     - none new: ``held[93]`` is part of the held set, which stays still from the request until the acknowledge falls, and ``in_use[93]`` takes it through the same gate
+   * - set in use, ``clk``
+     - ``in_use[93]`` behind the existing set gate, 0 in ``rst_n``; it leaves the bank as ``cfg_temporal_off``
+   * - candidate generator
+     - the read term of each previous-field memory's enable and the four window groups that take field rows y and y+1 (``window[1][1]``, ``window[1][2]``, ``window[2][1]``, ``window[2][2]``) are gated by ``!cfg_temporal_off``
+   * - elsewhere
+     - nothing; the field stream, the memories' writes, the rotation, the draws and the schedule do not look at the bit
+
+With the bit high the four window groups load only at a block start, where
+they shift in zeros, so every temporal word of the set is (0, 0) with a clear
+class, and the memories see writes from the field stream and no read. The
+field stream still fills each memory with the frame's field, so the first
+frame after the bit is cleared reads its own field input, not an older one.
+``cfg_temporal_off`` changes only when a set is taken between frames, so no
+block of a frame sees both settings.
+
+Netlist difference
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0's netlist has one net for each memory enable (the enable of the
+address registers' gate, the data of ``ce_q`` and the select of ``we_q``),
+one enable net for each window gate, and one net for the register bank's
+refusal, which feeds ``pslverr``, ``prdata`` and every write enable. The ECO
+changes the function at those nets and adds the three registers. The
+expected difference, before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - ``control_reg``, ``held[93]``, ``in_use[93]`` (``SDFHx1``)
+     - 3
+   * - decode of ``paddr == 0x030``
+     - 4
+   * - refusal cleared at 0x030, for every load of the refusal net
+     - 1
+   * - load of ``control_reg`` with its reset, and its value into ``prdata[0]``
+     - 5
+   * - data of ``held[93]`` and of ``in_use[93]`` with ``rst_n``
+     - 2
+   * - memory enables, ``ce & (we | !temporal_off)``
+     - 3
+   * - window gate enables, ``enable & (start | !temporal_off)``
+     - 4
+
+That is about 22 cells. Buffers on the new nets and hold cells on the new
+scan links may add up to about 10, so the estimate is 30 cells, a tenth of
+the 300 that the ECO may add. No start cell is removed: every change is a new
+gate between an existing driver and its loads, so the old logic stays in use.
+
+Placement, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed at the centre of the pins it connects, then
+legalized with every start cell fixed, so the bank's cells go into the APB
+region at the south edge and the enable gates beside the candidate
+generator's memory and window gates. Fill is taken out for the legalizer and
+placed again. The fill that comes out leaves gaps of a few sites in most
+rows, so 30 cells find room within a few microns and no start cell has to
+move.
+
+``control_reg`` is clocked from the ``pclk`` leaf net nearest to it,
+``held[93]`` from the nearest leaf of the held set's gate, and
+``in_use[93]`` from the nearest leaf of the set gate. The tree's cells and
+places stay as they are. Each leaf gains one sink of about 0.6 fF, which
+moves its arrival by well under a picosecond.
+
+The new registers are scan flops. ``control_reg`` and ``held[93]`` join the
+``pclk`` chain (chain 16, 261 to 263 flops) and ``in_use[93]`` the ``clk``
+chain of the nearest ``in_use`` flop (749 to 750). Each is linked in after
+a chain flop on the same leaf net, so the shift path has no skew between
+leaves, and each takes its ``scan_en`` from that flop's ``scan_en`` net.
+An ``SDFHx1`` inverts, so the chain's parity changes, and the chain list that
+the scan check reads is written again from the ECO database.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order, the outline, the macros, the power grid, the clock
+tree's cells and places, and the place of every start cell. Only the new
+nets and the nets whose pins change are routed again, incrementally, and
+timing is repaired only on those nets. The change could not have been made
+in metal alone: release 2.0 has no spare cells, and three new flops need
+base layers.
+
+ECO 2's sign-off configurations (``signoff/mvr_eco2.toml`` at 841.7 ps and
+``signoff/mvr_eco2_4k144.toml`` at 701.4 ps) take release 2.0's routed DEF
+as the start of their ``[frozen]`` table.
+
 Verification plan
 -----------------
 
