@@ -322,7 +322,7 @@ arithmetic. The faults shown are below.
    * - K2
      - The port rows of the budget took 16 ps for a port register clocked before the mean, which nothing holds once the port-register move is reworked or removed, and left out the OCV of the register's whole clock path. With a register 20 ps early and 15 ps of OCV, the luma budget is 111 ps, not 130, and the field, vector and ready budgets 191, 232 and 81 ps.
      - medium
-     - The plan's rows now carry both terms, and the port registers' routed arrivals must stay within 20 ps of the mean. The port stage keeps the luma path to about three cells.
+     - The plan's rows now carry both terms. The bound of 20 ps on the port registers' routed arrivals did not hold: release 2.0 has them within 23.0 ps of their mean at SS (run 35), so the rows now take 23 ps (luma 108 ps, field 188, vector 229, ready 78 at 701.4 ps) and 23 ps is the bound for later layouts. Every port path met at sign-off on run 35. The port stage keeps the luma path to about three cells.
      - sign-off port budgets and port-register skew at SS on the 701.4 ps database
    * - K3
      - The unit gate's enable budget took 230 ps for the gate's early clock, where run 29 gives 233 ps for the bicubic gate, and left out about 10 ps of OCV on the launching register's 233 ps of clock path past the branch point: 263 ps, not 276.

@@ -834,20 +834,20 @@ budget for logic and wire, before its own 5% OCV, is then:
      - read registers beside the macro pins (218 ps clock-to-output, 240 ps
        with OCV, and 30 ps for the SRAM clock's own gate and wire)
    * - luma input to its first register
-     - 241.4 - 37 - 33 - 25 - 20 - 15 = 111 ps
-     - 252 ps
+     - 241.4 - 37 - 33 - 25 - 23 - 15 = 108 ps
+     - 249 ps
      - port stage (below): the port drives a register through one gate
    * - field input
-     - 321.4 - 37 - 33 - 25 - 20 - 15 = 191 ps
-     - 332 ps
+     - 321.4 - 37 - 33 - 25 - 23 - 15 = 188 ps
+     - 329 ps
      - port stage
    * - vector output
-     - 366.4 - 74 - 25 - 20 - 15 = 232 ps
-     - 373 ps
+     - 366.4 - 74 - 25 - 23 - 15 = 229 ps
+     - 370 ps
      - output registers near the east edge
    * - ready outputs (460 ps)
-     - 241.4 - 100 - 25 - 20 - 15 = 81 ps
-     - 222 ps
+     - 241.4 - 100 - 25 - 23 - 15 = 78 ps
+     - 219 ps
      - straight from a register (its inverter and the pin's wire)
    * - clock-gate enable, unit gate
      - 701.4 - 74 - 96 - 25 - 233 - 10 = 263 ps
@@ -860,13 +860,16 @@ budget for logic and wire, before its own 5% OCV, is then:
 
 The port rows count from the registers' mean clock arrival, as the
 constraints do: 460 ps of luma input delay leaves 241.4 ps, less the input
-buffer (37 ps), the capture register's setup, the uncertainty, 20 ps for a
+buffer (37 ps), the capture register's setup, the uncertainty, 23 ps for a
 port register that the tree clocks before the mean, and 15 ps of OCV on the
 register's whole clock path, which shares nothing with the outside reference.
-The 111 ps left hold about three cells with their wire. The 20 ps is a bound
-that the layout must hold on the routed arrivals of the port registers (the
-port stages, the ready registers and the vector output registers), and
-sign-off's port-register skew check measures it.
+The 108 ps left hold about three cells with their wire. The 23 ps is the
+spread of the port registers' routed arrivals around their mean in release
+2.0 (the port stages, the ready registers and the vector output registers,
+run 35 at SS). The rows first took 20 ps, which the routed tree did not hold,
+so the rows now carry the measured figure, and any later layout must keep
+the port registers within 23 ps. Sign-off's port-register skew check
+measures the spread against its own wider bound of 35.07 ps.
 
 A unit's clock gate sits early in the tree, so its enable sees the gate's
 clock up to the insertion delay before the registers do. In run 29 the
@@ -1053,9 +1056,8 @@ the register subtrees behind the loaded nets late instead, so the choice
 stays as it was (runs/015-clock-tree-grade.rst). The tree built at 701.4 ps
 spreads 48.3, 32.8 and 25.4 ps at SS, TT and FF (run 34). The port-register
 move stays, because leaving it out cost 12 ps of setup and 1.7 ps of hold,
-and the port registers come within 23.0 ps of their mean against the 20 ps
-that the port budgets assume, which sign-off's 35.07 ps bound covers but
-the budget table does not.
+and the port registers come within 23.0 ps of their mean, the figure that
+the port rows of the budget now carry.
 
 ECO 2: temporal candidates off
 ------------------------------
@@ -1078,9 +1080,9 @@ Where the change sits
    * - Place
      - Change
    * - register bank, ``pclk``
-     - one flop ``control_reg``, loaded by a write to 0x030 with ``pwdata[0]`` and cleared by ``presetn``; 0x030 joins the decode, so it no longer refuses, and bit 0 of its read value is ``control_reg``
+     - one flop ``control_reg`` with a load multiplexer, loaded by a write to 0x030 with ``pwdata[0]`` and cleared by ``presetn``; it is clocked by ``pclk`` itself, not behind a register group's gate; 0x030 joins the decode, so it no longer refuses, and bit 0 of its read value is ``control_reg``
    * - held set, ``pclk``
-     - ``config_t`` gains ``temporal_off`` as its top field, bit 93, so the 93 existing bits keep their numbers and their register names; ``held[93]`` loads on the same commit gate as the rest
+     - ``config_t`` gains ``temporal_off`` as its top field, bit 93, so the 93 existing bits keep their numbers and their register names; ``held[93]`` loads ``control_reg`` on the same commit gate as the rest and, like them, has no reset
    * - crossing
      - none new: ``held[93]`` is part of the held set, which stays still from the request until the acknowledge falls, and ``in_use[93]`` takes it through the same gate
    * - set in use, ``clk``
@@ -1090,9 +1092,14 @@ Where the change sits
    * - elsewhere
      - nothing; the field stream, the memories' writes, the rotation, the draws and the schedule do not look at the bit
 
-With the bit high the four window groups load only at a block start, where
-they shift in zeros, so every temporal word of the set is (0, 0) with a clear
-class, and the memories see writes from the field stream and no read. The
+With the bit high the four window groups load only at a block start. At the
+first block of a row every position of every group loads zero, and at each
+later block the left and centre positions take the words to their right
+while the right position loads zero. The fill never loads with the bit high,
+so from the first block of a row on every temporal word of the set is (0, 0)
+with a clear class, whatever the groups held before. That includes words
+left from a frame that ``rst_n`` abandoned in mid-row. The memories see
+writes from the field stream and no read. The
 field stream still fills each memory with the frame's field, so the first
 frame after the bit is cleared reads its own field input, not an older one.
 ``cfg_temporal_off`` changes only when a set is taken between frames, so no
@@ -1121,7 +1128,7 @@ expected difference, before any repair:
      - 1
    * - load of ``control_reg`` with its reset, and its value into ``prdata[0]``
      - 5
-   * - data of ``held[93]`` and of ``in_use[93]`` with ``rst_n``
+   * - data of ``held[93]`` (no reset) and of ``in_use[93]`` (cleared by ``rst_n``)
      - 2
    * - memory enables, ``ce & (we | !temporal_off)``
      - 3
@@ -1136,27 +1143,36 @@ gate between an existing driver and its loads, so the old logic stays in use.
 Placement, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each new cell is placed at the centre of the pins it connects, then
-legalized with every start cell fixed, so the bank's cells go into the APB
+Each new gate is placed at the centre of the cells it connects, leaving out
+nets of more than 12 pins such as ``scan_en``, and each new flop beside the
+chain flop that it follows, on that flop's clock leaf. All are then
+legalized with every start cell locked, so the bank's cells go into the APB
 region at the south edge and the enable gates beside the candidate
 generator's memory and window gates. Fill is taken out for the legalizer and
-placed again. The fill that comes out leaves gaps of a few sites in most
-rows, so 30 cells find room within a few microns and no start cell has to
-move.
+placed again. A flop (``SDFHx1``) is 25 sites wide and an
+``OA21x2`` 7, wider than most single gaps, but the block is at about 57%
+utilization and the legalizer searches the rows around each cell, so the
+cells land within about 10 um of their targets and no start cell has to
+move. The run record gives each cell's distance.
 
-``control_reg`` is clocked from the ``pclk`` leaf net nearest to it,
-``held[93]`` from the nearest leaf of the held set's gate, and
-``in_use[93]`` from the nearest leaf of the set gate. The tree's cells and
-places stay as they are. Each leaf gains one sink of about 0.6 fF, which
-moves its arrival by well under a picosecond.
+Each new flop takes its clock from the leaf of the chain flop it follows,
+so it stays behind the same gate as its neighbours: ``control_reg`` a leaf of
+``pclk`` that no gate closes (that of IRQ_ENABLE), ``held[93]`` a leaf of the
+held set's commit gate, and ``in_use[93]`` a leaf of the set gate. The
+anchor of ``in_use[93]`` is the set-gate flop nearest to the candidate
+generator's new gates, so that its output net, not its clock, makes the
+long run. The tree's cells and places stay as they are. Each leaf gains one
+clock pin of about 0.6 fF and a short wire beside a sink it already has.
 
 The new registers are scan flops. ``control_reg`` and ``held[93]`` join the
 ``pclk`` chain (chain 16, 261 to 263 flops) and ``in_use[93]`` the ``clk``
-chain of the nearest ``in_use`` flop (749 to 750). Each is linked in after
-a chain flop on the same leaf net, so the shift path has no skew between
-leaves, and each takes its ``scan_en`` from that flop's ``scan_en`` net.
-An ``SDFHx1`` inverts, so the chain's parity changes, and the chain list that
-the scan check reads is written again from the ECO database.
+chain of its anchor (749 to 750). Each is linked in after a chain flop on
+the same leaf net, so the link into it has no skew between leaves, and the
+link out of it keeps the skew that the anchor's link had. Each takes its
+``scan_en`` from its anchor's ``scan_en`` net. An ``SDFHx1`` inverts, so the
+``clk`` chain that gains one flop changes its parity and chain 16, which
+gains two, keeps it. The chain list that the scan check reads is written
+again from the ECO database.
 
 What stays frozen
 ~~~~~~~~~~~~~~~~~
@@ -1170,7 +1186,10 @@ base layers.
 
 ECO 2's sign-off configurations (``signoff/mvr_eco2.toml`` at 841.7 ps and
 ``signoff/mvr_eco2_4k144.toml`` at 701.4 ps) take release 2.0's routed DEF
-as the start of their ``[frozen]`` table.
+as the start of their ``[frozen]`` table, and keep ports, pins, pin order,
+outline, placement and the clock tree, with the three new registers listed
+as the tree's only new sinks. Logic and netlist are not kept, since a
+functional ECO changes them.
 
 Verification plan
 -----------------
