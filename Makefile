@@ -28,6 +28,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 
+# ECO 2 on release 2.0
+include eco/eco2.mk
+
 FINAL_DEF ?= $(HANDOFF_FINAL)/mvr.def
 FINAL_NETLIST ?= $(HANDOFF_FINAL)/mvr.v
 
@@ -70,21 +73,28 @@ signoff: $(FINAL_DEF) views
 	  $(MAKE) --no-print-directory pending; \
 	  test $$status -eq 0 -a $$status_4k144 -eq 0
 
-# Design description of the 4K144 configuration: design.json with the main
-# clock at 701.4 ps. make designs writes it, and CI checks that the committed
-# copy is current.
+# Design descriptions of the other configurations: design.json with the main
+# clock at 701.4 ps, and ECO 2's at both rates with the patched sources and
+# the bench runs that the patch adds. make designs writes them, and CI checks
+# that the committed copies are current.
 DESIGN_4K144 = designs/mvr_4k144.json
+DESIGN_ECO2 = designs/mvr_eco2.json
+DESIGN_ECO2_4K144 = designs/mvr_eco2_4k144.json
 DESIGN_RATE = python3 scripts/design_rate.py design.json
+ECO2_DESIGN_ARGS = --sources build/eco2/src $(foreach run,$(ECO2_RUNS),--run '$(subst _, ,$(run))')
+DESIGN_OUTPUTS = $(DESIGN_4K144):0.7014: $(DESIGN_ECO2):0.8417:eco2 $(DESIGN_ECO2_4K144):0.7014:eco2
+design_args = --period-ns $(word 2,$(subst :, ,$(1))) $(if $(word 3,$(subst :, ,$(1))),$(ECO2_DESIGN_ARGS))
 
 .PHONY: designs check-designs check-designs-selftest
 designs:
-	$(DESIGN_RATE) $(DESIGN_4K144) --period-ns 0.7014
+	$(foreach entry,$(DESIGN_OUTPUTS),$(DESIGN_RATE) $(firstword $(subst :, ,$(entry))) $(call design_args,$(entry)) &&) true
 
 check-designs:
-	@mkdir -p $(CHECKS_DIR)
-	@$(DESIGN_RATE) $(CHECKS_DIR)/mvr_4k144.json --period-ns 0.7014
-	@cmp -s $(CHECKS_DIR)/mvr_4k144.json $(DESIGN_4K144) || { echo "DESIGNS FAIL: $(DESIGN_4K144) is not current, run make designs"; exit 1; }
-	@echo "DESIGNS PASS: $(DESIGN_4K144) is current"
+	@mkdir -p $(CHECKS_DIR)/designs
+	@$(foreach entry,$(DESIGN_OUTPUTS),$(DESIGN_RATE) $(CHECKS_DIR)/$(firstword $(subst :, ,$(entry))) $(call design_args,$(entry)) \
+	  && { cmp -s $(CHECKS_DIR)/$(firstword $(subst :, ,$(entry))) $(firstword $(subst :, ,$(entry))) \
+	  || { echo "DESIGNS FAIL: $(firstword $(subst :, ,$(entry))) is not current, run make designs"; exit 1; }; } &&) true
+	@echo "DESIGNS PASS: $(foreach entry,$(DESIGN_OUTPUTS),$(firstword $(subst :, ,$(entry)))) are current"
 
 # The case is design.json itself, at the 1.188 GHz period.
 check-designs-selftest:

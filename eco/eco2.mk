@@ -1,0 +1,75 @@
+# ECO 2 on release 2.0: CONTROL.temporal_off
+#
+# rtl/ and tb/ stay as release 2.0 has them. The ECO's sources are copies
+# with the patches of this folder applied, and its layout starts from release
+# 2.0's routed database.
+
+ECO2_DIR = $(abspath $(BUILD))/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = eco/eco2_rtl.patch $(wildcard eco/eco2_tb.patch)
+
+.PHONY: eco2-sources
+
+# Patched copies of rtl/ and tb/
+# A patch that does not apply stops the build, and so does a bench patch that
+# takes a line away, since the locked bench's runs must stay as they are.
+$(ECO2_SRC)/stamp: $(ECO2_PATCHES) $(wildcard rtl/*.sv) $(shell find tb -type f)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	cd $(ECO2_SRC) && patch -p1 --forward --batch --no-backup-if-mismatch < $(abspath eco/eco2_rtl.patch)
+	if [ -f eco/eco2_tb.patch ]; then \
+	  ! grep -E '^-[^-]|^-$$' eco/eco2_tb.patch || { echo "eco/eco2_tb.patch removes lines of the locked bench"; exit 1; }; \
+	  cd $(ECO2_SRC) && patch -p1 --forward --batch --no-backup-if-mismatch < $(abspath eco/eco2_tb.patch); \
+	fi
+	touch $@
+
+eco2-sources: $(ECO2_SRC)/stamp
+
+# Synthesis of the patched RTL, with release 2.0's script and settings. The
+# equivalence check proves the ECO database against this netlist.
+ECO2_SYNTH = $(ECO2_DIR)/synth
+ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO2_SYNTH)/mvr.v: SYNTH_DIR = $(ECO2_SYNTH)
+$(ECO2_SYNTH)/mvr.v: RTL_FILES = $(ECO2_RTL_FILES)
+$(ECO2_SYNTH)/mvr.v: $(ECO2_SRC)/stamp $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SYNTH_SDC) $(SYNTH_GATED_GROUPS)
+	rm -rf $(ECO2_SYNTH)
+	mkdir -p $(ECO2_SYNTH) $(SYNTH_CACHE)
+	$(SYNTHESIZE) > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }
+	cat $(ECO2_SYNTH)/cells_by_unit.txt
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH)/mvr.v
+
+# The ECO on release 2.0's routed database
+# The stage starts from the frozen flow's 6_final.odb and writes the ECO
+# database, DEF, netlist, parasitics, chain list and GDS as the flow
+# variant eco2.
+ECO2_RESULTS = $(MVR_BUILD)/results/asap7/mvr/eco2
+ECO2_REPORTS = $(MVR_BUILD)/reports/asap7/mvr/eco2
+ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
+ECO2_SDC = constraints/mvr_func.sdc
+
+.PHONY: eco2
+
+$(MVR_HASH)/eco2.sha: $(MVR_RESULTS)/6_final.gds mvr-force
+	$(call mvr_stamp,eco2,$(MVR_RESULTS)/6_final.def $(MVR_RESULTS)/scan_chains.txt eco/eco2.tcl $(ECO2_SDC) $(TOOLS_DIR)/tools.mk,$(MVR_CLK_PERIOD))
+
+$(ECO2_RESULTS)/6_final.def: $(MVR_HASH)/eco2.sha
+	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
+	$(ECO2_ORFS) run RUN_SCRIPT=$(abspath eco/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2 \
+	  MVR_ECO_START=$(abspath $(MVR_RESULTS))/6_final.odb MVR_ECO_CHAINS=$(abspath $(MVR_RESULTS))/scan_chains.txt \
+	  MVR_ECO_SDC=$(abspath $(ECO2_SDC))
+	test -f $@
+	grep -v '^  ' $(ECO2_REPORTS)/eco2.txt
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def
+	$(ECO2_ORFS) do-gds
+
+eco2: $(ECO2_RESULTS)/6_final.gds
+
+# Bench runs that the bench patch adds, with _ for the space between
+# plusargs; make designs writes them into the ECO's design descriptions.
+ECO2_RUNS =
