@@ -1,6 +1,12 @@
 include = ["signoff/mvr.limits.toml", "signoff/mvr_common.toml"]
 design = "design.json"
 
+# release 2.0's routed database
+[files]
+synth = "$build/mvr/results/asap7/mvr/base/1_2_yosys.v"
+def = "$build/mvr/results/asap7/mvr/base/6_final.def"
+gds = "$build/mvr/results/asap7/mvr/base/6_final.gds"
+
 # 1.188 GHz (4K120), on the same database as signoff/mvr_4k144.toml
 [[mode]]
 name = "func"

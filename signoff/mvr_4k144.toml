@@ -3,6 +3,12 @@ include = ["signoff/mvr_4k144.limits.toml", "signoff/mvr_common.toml"]
 # that every bench run, the power virus included, clocks at this rate
 design = "designs/mvr_4k144.json"
 
+# release 2.0's routed database
+[files]
+synth = "$build/mvr/results/asap7/mvr/base/1_2_yosys.v"
+def = "$build/mvr/results/asap7/mvr/base/6_final.def"
+gds = "$build/mvr/results/asap7/mvr/base/6_final.gds"
+
 # 1.4256 GHz (4K144), on the same database as signoff/mvr.toml
 [[mode]]
 name = "func"
