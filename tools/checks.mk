@@ -57,19 +57,23 @@ equiv-selftest: $(EQUIV_NETLIST)
 	  echo "equivalence job passed a netlist with two outputs exchanged"; exit 1; \
 	else grep -E 'Verdict|eqcheck ended' $(EQUIV_CASE_DIR)/equiv.out | cut -c1-200; fi
 
+# Sources of the simulations: release 2.0's RTL and bench, or the patched
+# copies of an ECO (SIM_RTL_FILES, TB_DIR and BENCH_DESIGN, which the top
+# Makefile sets before the flow's rules read them)
+
 # Netlist simulation models
 # The kit models RVT cells only; the LVT and SLVT cells of a netlist get
 # wrappers around their RVT twins.
 CELL_MODEL_DIR = $(ASAP7_DIR)/verilog/stdcell
 CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v)
-SRAM_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+SRAM_MODELS = $(TB_DIR)/models/fakeram_256x64.v $(TB_DIR)/models/fakeram7_256x32.v
 FOUR_STATE = $(POPPY) sim --threads $(CHECK_THREADS) --seed 1
 
 # Four-state reset check on the RTL
 # Every register starts unknown, so a control output that reset does not
 # reach stays unknown.
-RESET_CHECK_FILES = tb/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) $(RTL_FILES) tb/checks/reset_x_tb.sv
+RESET_CHECK_FILES = $(TB_DIR)/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) $(SIM_RTL_FILES) $(TB_DIR)/checks/reset_x_tb.sv
 
 .PHONY: check-reset check-reset-selftest
 check-reset:
@@ -86,7 +90,7 @@ check-reset-netlist: $(RESET_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_aliases.py --models $(CELL_MODEL_DIR) --output $(CHECKS_DIR)/reset_netlist_cells.v $(RESET_NETLIST)
 	$(FOUR_STATE) -nospecify --top reset_x_tb $(CELL_MODELS) $(CHECKS_DIR)/reset_netlist_cells.v $(SRAM_MODELS) \
-	  $(RESET_NETLIST) tb/checks/reset_x_tb.sv > $(CHECKS_DIR)/reset_netlist.log 2>&1; status=$$?; \
+	  $(RESET_NETLIST) $(TB_DIR)/checks/reset_x_tb.sv > $(CHECKS_DIR)/reset_netlist.log 2>&1; status=$$?; \
 	  grep -v 'warning' $(CHECKS_DIR)/reset_netlist.log | tail -12; \
 	  grep -q '^RESET CHECK PASS' $(CHECKS_DIR)/reset_netlist.log && [ $$status -eq 0 ]
 
@@ -105,7 +109,7 @@ scan_lengths = $$(awk '{count[$$1]++} END {for (chain in count) printf "+length%
 define scan_shift
 	python3 scripts/cell_aliases.py --models $(CELL_MODEL_DIR) --output $(basename $(3))_cells.v $(1)
 	$(FOUR_STATE) -nospecify --top scan_shift_tb $(CELL_MODELS) $(basename $(3))_cells.v $(SRAM_MODELS) $(1) \
-	  tb/checks/scan_shift_tb.sv $(call scan_lengths,$(2)) > $(3) 2>&1
+	  $(TB_DIR)/checks/scan_shift_tb.sv $(call scan_lengths,$(2)) > $(3) 2>&1
 endef
 
 SCAN_NETLIST ?= $(FINAL_NETLIST)
@@ -139,8 +143,8 @@ check-scan-selftest:
 # to a file of their own, since it adds warnings after the run's end.
 RANDOM_START_SEEDS ?= 1 2 3
 RANDOM_START_DIR = $(CHECKS_DIR)/random_start
-BENCH_SOURCES = tb/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) $(RTL_FILES) tb/mvr_model.sv tb/mvr_tb.sv
-BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_SOURCES = $(TB_DIR)/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) $(SIM_RTL_FILES) $(TB_DIR)/mvr_model.sv $(TB_DIR)/mvr_tb.sv
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 # $(call random_start,sources,seeds,folder): every bench run from each seed
 define random_start
@@ -178,7 +182,7 @@ check-random-start-selftest:
 	@sed -f tests/cases/random_start_frames.sed rtl/mvr_apb_regs.sv > $(RANDOM_START_CASE_DIR)/mvr_apb_regs.sv
 	@! cmp -s rtl/mvr_apb_regs.sv $(RANDOM_START_CASE_DIR)/mvr_apb_regs.sv
 	@if $(MAKE) --no-print-directory check-random-start RANDOM_START_SEEDS=1 RANDOM_START_DIR=$(RANDOM_START_CASE_DIR) \
-	  RTL_FILES='$(subst rtl/mvr_apb_regs.sv,$(RANDOM_START_CASE_DIR)/mvr_apb_regs.sv,$(RTL_FILES))' \
+	  SIM_RTL_FILES='$(subst rtl/mvr_apb_regs.sv,$(RANDOM_START_CASE_DIR)/mvr_apb_regs.sv,$(RTL_FILES))' TB_DIR=tb BENCH_DESIGN=design.json \
 	  > $(RANDOM_START_CASE_DIR)/check.out 2>&1; then \
 	  echo "random-start check passed a block whose frame counter misses rst_n"; exit 1; \
 	else grep -E '^FAIL seed 1 \+test=workload|RANDOM START CHECK FAIL' $(RANDOM_START_CASE_DIR)/check.out; fi
@@ -189,8 +193,8 @@ check-random-start-selftest:
 # same window: the simulator leaves the kit's cells out of its SAIF, and
 # scripts/saif_cells.py puts each net's activity on the pins it connects.
 # $(call port_dump,plusargs,vcd,log)
-PORT_DUMP_FILES = tb/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) $(RTL_FILES) tb/mvr_model.sv tb/mvr_tb.sv \
-  tb/checks/port_dump_tb.sv
+PORT_DUMP_FILES = $(TB_DIR)/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) $(SIM_RTL_FILES) $(TB_DIR)/mvr_model.sv $(TB_DIR)/mvr_tb.sv \
+  $(TB_DIR)/checks/port_dump_tb.sv
 define port_dump
 	$(FOUR_STATE) --top port_dump_tb $(PORT_DUMP_FILES) $(1) +vcd=$(2) > $(3) 2>&1
 endef
@@ -199,6 +203,6 @@ endef
 define netlist_activity
 	python3 scripts/cell_aliases.py --models $(CELL_MODEL_DIR) --output $(basename $(5))_cells.v $(1)
 	$(FOUR_STATE) -nospecify --top mvr_tb $(CELL_MODELS) $(basename $(5))_cells.v $(SRAM_MODELS) $(1) \
-	  tb/mvr_model.sv tb/mvr_tb.sv $(2) --activity $(basename $(4))_nets.saif --activity-scope mvr_tb.dut \
+	  $(TB_DIR)/mvr_model.sv $(TB_DIR)/mvr_tb.sv $(2) --activity $(basename $(4))_nets.saif --activity-scope mvr_tb.dut \
 	  --activity-from $(3) > $(5) 2>&1
 endef
