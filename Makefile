@@ -11,6 +11,8 @@ export MVR_CLK_PERIOD ?= $(PERIOD_4K144)
 rate_period = $(if $(filter 4k144,$(1)),$(PERIOD_4K144),$(PERIOD_4K120))
 CONFIG := signoff/mvr.toml
 CONFIG_4K144 := signoff/mvr_4k144.toml
+CONFIG_ECO2 := signoff/mvr_eco2.toml
+CONFIG_ECO2_4K144 := signoff/mvr_eco2_4k144.toml
 SIGNOFF ?= signoff
 JOBS ?= 4
 CHECKS_DIR ?= $(abspath $(BUILD))/checks
@@ -22,6 +24,12 @@ export TMPDIR ?= /tmp
 .PHONY: check-views check-views-selftest virus-figures
 
 all: place
+
+# Sources of the project's own simulations: release 2.0's RTL and bench,
+# unless ECO 2's patched copies are given (see eco/eco2.mk)
+SIM_RTL_FILES ?= $(RTL_FILES)
+TB_DIR ?= tb
+BENCH_DESIGN ?= design.json
 
 # tool commands, flow stages and the hand-off SDC
 include tools/tools.mk
@@ -61,17 +69,23 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Whole sign-off from a clean checkout, outside CI
-# The flow builds the level to GDS and the views from its routed database,
-# and sign-off judges that database at both rates, 1.188 GHz first. The own
-# checks run on it whatever sign-off says, and their misses go to pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv once the figures have moved.
+# The flow builds release 2.0 to GDS, ECO 2 runs on its routed database, and
+# the hand-off views come from the ECO database. Sign-off judges release 2.0
+# at both rates on its own database, then ECO 2 at both rates, one run at a
+# time. The own checks run on both databases whatever sign-off says, and
+# their misses go to pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# once the figures have moved.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS = $(CONFIG):full $(CONFIG_4K144):full_4k144 $(CONFIG_ECO2):eco2 $(CONFIG_ECO2_4K144):eco2_4k144
 
-signoff: $(FINAL_DEF) views
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; status=$$?; \
-	  $(SIGNOFF) run $(CONFIG_4K144) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_4k144; status_4k144=$$?; \
-	  $(MAKE) --no-print-directory pending; \
-	  test $$status -eq 0 -a $$status_4k144 -eq 0
+signoff: $(FINAL_DEF) eco2 eco2-synth
+	$(MAKE) --no-print-directory eco2-views
+	status=0; \
+	  $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF) run $(firstword $(subst :, ,$(run))) -j $(JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$(lastword $(subst :, ,$(run))) || status=1;) \
+	  $(MAKE) --no-print-directory pending OWN_CHECKS='$(OWN_CHECKS_LAYOUT)' CHECKS_DIR=$(CHECKS_DIR)/base; \
+	  $(MAKE) --no-print-directory pending $(ECO2_VARS); \
+	  test $$status -eq 0
 
 # Design descriptions of the other configurations: design.json with the main
 # clock at 701.4 ps, and ECO 2's at both rates with the patched sources and
@@ -141,7 +155,7 @@ check-cells-selftest:
 
 # Lane count: only LANES = 16 is provided, and every other value must stop
 # elaboration with a message
-LANES_SOURCES = tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v $(RTL_FILES)
+LANES_SOURCES = $(TB_DIR)/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) $(SIM_RTL_FILES)
 
 check-lanes:
 	sh scripts/check_lanes.sh "16" "16 8 12 24" $(LANES_SOURCES)
@@ -287,6 +301,10 @@ selftests: check-designs-selftest check-floorplan-selftest check-floorplan-wire-
 OWN_CHECKS = reset:four_state_reset reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed lanes:lane_count random-start:random_start views:hand_off_views \
   handoff-sdc:hand_off_sdc power-workload:power_workload
 
+# The checks of the layout alone, which release 2.0's database also gets
+# beside the ECO's
+OWN_CHECKS_LAYOUT = reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed
+
 pending:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/pending
@@ -298,7 +316,7 @@ pending:
 	    echo "fail $$key"; \
 	    summary=$$(grep -E '(CHECK|SHARE|SKEW|SDC) FAIL|^FAIL' $(CHECKS_DIR)/$$check.out | head -3 | \
 	      sed -E 's/^ERROR: [^ ]+ //; s/^(RESET CHECK|SCAN CHECK|SLVT SHARE|CLOCK SKEW|HANDOFF SDC|POWER CHECK) FAIL:? //; s/^FAIL //' | paste -sd ';' -); \
-	    printf '%-20s %s\n' "$$key" "$${summary:-did not run, see $(CHECKS_DIR)/$$check.out}" >> $(CHECKS_DIR)/pending; \
+	    printf '%-20s %s\n' "$(PENDING_PREFIX)$$key" "$${summary:-did not run, see $(CHECKS_DIR)/$$check.out}" >> $(CHECKS_DIR)/pending; \
 	  fi; \
 	done
 	@test ! -s $(CHECKS_DIR)/pending || { echo "rows for signoff/pending in $(CHECKS_DIR)/pending:"; cat $(CHECKS_DIR)/pending; }

@@ -73,3 +73,26 @@ eco2: $(ECO2_RESULTS)/6_final.gds
 # Bench runs that the bench patch adds, with _ for the space between
 # plusargs; make designs writes them into the ECO's design descriptions.
 ECO2_RUNS =
+
+# Patched sources come from the stamp's recipe
+$(ECO2_SRC)/rtl/%: $(ECO2_SRC)/stamp ;
+$(ECO2_SRC)/tb/%: $(ECO2_SRC)/stamp ;
+
+# Hand-off views and own checks of the ECO database
+# The same rules as for release 2.0, given the ECO's database, chain list,
+# patched sources, configurations and sign-off runs, with results in folders
+# of their own. The checks' rows for signoff/pending carry the prefix eco2_.
+ECO2_VARS = HANDOFF_VARIANT=eco2 MVR_VIEWS=$(abspath $(MVR_BUILD))/views_eco2 \
+  SIM_RTL_FILES='$(ECO2_RTL_FILES)' TB_DIR=$(ECO2_SRC)/tb BENCH_DESIGN=$(DESIGN_ECO2) \
+  SCAN_CHAINS=$(abspath $(ECO2_RESULTS))/scan_chains.txt CONFIG=$(CONFIG_ECO2) CONFIG_4K144=$(CONFIG_ECO2_4K144) \
+  HANDOFF_RUN_4k120=$(BUILD)/signoff/eco2 HANDOFF_RUN_4k144=$(BUILD)/signoff/eco2_4k144 \
+  POWER_SIGNOFF_RUN_4k120=$(BUILD)/signoff/eco2 POWER_SIGNOFF_RUN_4k144=$(BUILD)/signoff/eco2_4k144 \
+  ACTIVITY_DIR=$(abspath $(MVR_BUILD))/activity_eco2 POWER_DIR=$(abspath $(MVR_BUILD))/power_eco2 \
+  CHECKS_DIR=$(abspath $(BUILD))/checks/eco2 PENDING_PREFIX=eco2_
+
+.PHONY: eco2-views eco2-checks
+eco2-views: eco2 eco2-sources
+	$(MAKE) --no-print-directory views $(ECO2_VARS)
+
+eco2-checks: eco2 eco2-sources
+	$(MAKE) --no-print-directory checks $(ECO2_VARS)

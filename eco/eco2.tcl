@@ -415,6 +415,7 @@ foreach instance $added {
 # Each net that gained or lost a pin loses its wires, and only those are
 # routed again.
 foreach name [dict keys $touched] {
+  if {[[net $name] getSigType] eq "CLOCK"} continue
   set wire [[net $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }

@@ -210,7 +210,7 @@ activity_window = $$(awk '/^WINDOW/ {print $$$(1)}' $(2))
 # (workload_4k144), since the activity in time follows the clock.
 activity_args = +test=$(firstword $(subst _4k144, ,$(1))) $(if $(findstring _4k144,$(1)),+period_ns=0.7014)
 
-$(ACTIVITY_DIR)/%_rtl.log: $(RTL_FILES) tb/mvr_tb.sv tb/mvr_model.sv tb/checks/port_dump_tb.sv
+$(ACTIVITY_DIR)/%_rtl.log: $(SIM_RTL_FILES) $(TB_DIR)/mvr_tb.sv $(TB_DIR)/mvr_model.sv $(TB_DIR)/checks/port_dump_tb.sv
 	mkdir -p $(ACTIVITY_DIR)
 	$(call port_dump,$(call activity_args,$*),$(ACTIVITY_DIR)/$*.vcd,$@.new) || { tail -20 $@.new; exit 1; }
 	grep -E '^(BENCH|WINDOW|MACRO)' $@.new
