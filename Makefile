@@ -95,7 +95,7 @@ DESIGN_4K144 = designs/mvr_4k144.json
 DESIGN_ECO2 = designs/mvr_eco2.json
 DESIGN_ECO2_4K144 = designs/mvr_eco2_4k144.json
 DESIGN_RATE = python3 scripts/design_rate.py design.json
-ECO2_DESIGN_ARGS = --sources build/eco2/src $(foreach run,$(ECO2_RUNS),--run '$(subst _, ,$(run))')
+ECO2_DESIGN_ARGS = --sources build/eco2/src $(foreach run,$(ECO2_RUNS),--run '$(subst ~, ,$(run))')
 DESIGN_OUTPUTS = $(DESIGN_4K144):0.7014: $(DESIGN_ECO2):0.8417:eco2 $(DESIGN_ECO2_4K144):0.7014:eco2
 design_args = --period-ns $(word 2,$(subst :, ,$(1))) $(if $(word 3,$(subst :, ,$(1))),$(ECO2_DESIGN_ARGS))
 

@@ -62,7 +62,11 @@
       "+test=stalls +seed=2",
       "+test=sizes +seed=3",
       "+test=malformed +seed=4",
-      "+test=apb +seed=5"
+      "+test=apb +seed=5",
+      "+test=temporal +seed=6",
+      "+test=control +seed=7",
+      "+test=control_resets +seed=8",
+      "+test=throughput_temporal_off"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,9 +70,9 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def
 
 eco2: $(ECO2_RESULTS)/6_final.gds
 
-# Bench runs that the bench patch adds, with _ for the space between
+# Bench runs that the bench patch adds, with ~ for the space between
 # plusargs; make designs writes them into the ECO's design descriptions.
-ECO2_RUNS =
+ECO2_RUNS = +test=temporal~+seed=6 +test=control~+seed=7 +test=control_resets~+seed=8 +test=throughput_temporal_off
 
 # Patched sources come from the stamp's recipe
 $(ECO2_SRC)/rtl/%: $(ECO2_SRC)/stamp ;
@@ -96,3 +96,7 @@ eco2-views: eco2 eco2-sources
 
 eco2-checks: eco2 eco2-sources
 	$(MAKE) --no-print-directory checks $(ECO2_VARS)
+
+# One own check on the ECO database, such as make eco2-check-scan
+eco2-check-%: eco2 eco2-sources
+	$(MAKE) --no-print-directory check-$* $(ECO2_VARS)
