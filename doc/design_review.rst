@@ -339,3 +339,73 @@ arithmetic. The faults shown are below.
      - low
      - The plan now counts the worst block at about 224 cycles, which gives about 228 a vector with the preload, and expects the workload to stay at 205 or 206.
      - ``+test=workload`` ``cycles_per_vector``, the goal of at most 256 on both configurations
+
+ECO 2, temporal candidates off (release 2.1)
+--------------------------------------------
+
+The plan's section on ECO 2 was reviewed from the statement of work, the
+plan and doc/interface.rst alone, before the RTL patch and the layout
+script were run. The review started from six cases: a commit pending across
+``rst_n`` alone, ``presetn`` alone in mid-frame with ``temporal_off`` in use,
+the held set taken while the new bit changes, the first frame after the bit
+is cleared, a block row whose ``T(0,1)`` lies outside the field, and the
+scan stitching of the new flops on both clocks. Worked through, ``presetn``
+alone, the held set at the boundary, the first frame after the bit is
+cleared and the last block row held, as did the cell estimate, the crossing
+of the new held bit and the claim that indices, draws and schedule do not
+change. The faults it showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E2-1
+     - A commit of ``temporal_off`` = 1 pending across ``rst_n`` alone in mid-row. If the window groups kept their words and only shifted at a block start, a word of the abandoned frame would become ``T(0,0)`` of block (0, 0).
+     - high
+     - No fault in the design: at the first block of a row every position of every window group loads zero, so no word of an earlier frame reaches a set. The plan said "shift"; it now states what each group loads at a start.
+     - ``+test=control_resets`` (``rst_n`` alone with a pending commit that flips the bit, the next frame checked word for word), ``make eco2-check-reset``
+   * - E2-2
+     - Clearing the refusal at 0x030 for every load assumes that each write enable and read bit decodes the full address. A netlist that decodes UNRELIABLE without ``paddr[5]`` would write it on a write to 0x030.
+     - medium
+     - Kept: release 2.0's netlist decodes every load from the full address, which the equivalence check of the ECO database against the synthesis of the patched RTL proves for every register and output.
+     - sign-off ``equiv`` and ``rtl`` on the ECO database; ``+test=control`` (random writes to 0x030 leave every other register unchanged)
+   * - E2-3
+     - ``control_reg`` clocked from the nearest ``pclk`` leaf could land behind a register group's gate, which opens only on that group's write, so a write to CONTROL would be lost.
+     - high
+     - ``control_reg`` takes the clock of its chain anchor, which is chosen among the flops on the leaf of IRQ_ENABLE, where ``pclk`` arrives ungated (``clknet_leaf_4_pclk``). The plan states the rule for all three flops.
+     - the equivalence check (gates proved as enables), ``+test=control``
+   * - E2-4
+     - The plan's row "data of ``held[93]`` and of ``in_use[93]`` with ``rst_n``" read as a reset of ``held[93]``, which would take a pending set with ``temporal_off`` 0 and the other fields new.
+     - medium
+     - ``held[93]`` has no reset, like the rest of the held set; only ``in_use[93]`` clears on ``rst_n``. The row is reworded.
+     - ``+test=control_resets`` (each reset alone with a commit pending), the equivalence check
+   * - E2-5
+     - No run writes CONTROL or scores a frame with the bit set.
+     - medium
+     - The bench patch adds ``+test=temporal``, ``+test=control``, ``+test=control_resets`` and ``+test=throughput_temporal_off``; each fails on release 2.0's RTL.
+     - those runs in sign-off's bench on the ECO's configurations
+   * - E2-6
+     - Placed at the centre of its pins, ``in_use[93]`` would sit 30 to 45 um from its clock leaf and load it with 4 to 7 fF.
+     - low
+     - Each new flop goes beside the chain flop it follows, on that flop's leaf; the output net makes the long run to the candidate generator.
+     - sign-off ``clocks``, ``make eco2-check-skew``, ``make eco2-check-scan``
+   * - E2-7
+     - A flop is 25 sites wide, so "gaps of a few sites" do not show that no start cell moves.
+     - low
+     - The plan now rests on the legalizer's search with every start cell locked; the run record gives each cell's distance from its target.
+     - sign-off ``frozen`` (``cells_moved`` 0)
+   * - E2-8
+     - Chain 16 gains two inverting flops, so its parity does not change, against the plan's text.
+     - low
+     - Corrected: the ``clk`` chain that gains one flop changes parity, chain 16 keeps it.
+     - ``make eco2-check-scan`` through all 17 chains (263 and 750 flops)
+   * - E2-9
+     - The plan did not say what the ``[frozen]`` table keeps or that the three flops are new clock sinks.
+     - low
+     - The ECO's configurations keep ports, pins, pin order, outline, placement and clock tree, with the three flops as the tree's only allowed change.
+     - sign-off ``frozen`` at both rates

@@ -1217,3 +1217,11 @@ for word and runs these cases:
      - misplaced ``tlast`` and ``tuser``, short strips, beats before ``tuser``
    * - ``+test=apb``
      - unmapped addresses, out-of-range sizes, writes and commits at random points of a frame, the frame boundary included (R11, second review case 2)
+   * - ``+test=temporal`` (release 2.1)
+     - pan frames whose previous field holds the true motion, ``temporal_off`` on and off in a random pattern, no previous-field read and every field write counted at the macro models (E2-5)
+   * - ``+test=control`` (release 2.1)
+     - CONTROL's reset value, reserved bits and neighbouring addresses, and a set in use that follows the commits alone (E2-2, E2-3)
+   * - ``+test=control_resets`` (release 2.1)
+     - each reset alone with the bit in use, with a commit pending, and with an access in the first cycle after its release (E2-1, E2-4)
+   * - ``+test=throughput_temporal_off`` (release 2.1)
+     - the workload's rows with the bit set, ``cycles_per_vector``
