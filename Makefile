@@ -18,7 +18,7 @@ JOBS ?= 4
 CHECKS_DIR ?= $(abspath $(BUILD))/checks
 export TMPDIR ?= /tmp
 
-.PHONY: all ci signoff signoff-ci signoff-ci-4k144 early checks selftests pending clean
+.PHONY: all ci signoff signoff-ci signoff-ci-4k144 signoff-ci-eco2 signoff-ci-eco2-4k144 early checks selftests pending clean
 .PHONY: check-cells check-cells-selftest check-skew check-skew-selftest check-lanes check-lanes-selftest
 .PHONY: check-floorplan check-floorplan-routed check-floorplan-selftest check-floorplan-wire-selftest
 .PHONY: check-views check-views-selftest virus-figures
@@ -55,7 +55,7 @@ include flow/power.mk
 # the RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: signoff-ci signoff-ci-4k144 check-designs ci-flow early check-floorplan selftests
+ci: signoff-ci signoff-ci-4k144 signoff-ci-eco2 signoff-ci-eco2-4k144 check-designs ci-flow early check-floorplan selftests
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
@@ -64,6 +64,14 @@ signoff-ci:
 # its design description alone.
 signoff-ci-4k144:
 	$(SIGNOFF) run $(CONFIG_4K144) --only lock,design --out $(BUILD)/signoff/ci_4k144
+
+# ECO 2: the patches apply to copies of rtl/ and tb/, the lock holds at both
+# rates, and the patched bench passes on the patched RTL.
+signoff-ci-eco2: eco2-sources
+	$(SIGNOFF) run $(CONFIG_ECO2) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco2
+
+signoff-ci-eco2-4k144: eco2-sources
+	$(SIGNOFF) run $(CONFIG_ECO2_4K144) --only lock,design --out $(BUILD)/signoff/ci_eco2_4k144
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
