@@ -100,3 +100,9 @@ eco2-checks: eco2 eco2-sources
 # One own check on the ECO database, such as make eco2-check-scan
 eco2-check-%: eco2 eco2-sources
 	$(MAKE) --no-print-directory check-$* $(ECO2_VARS)
+
+# Picture of the ECO database with the ECO's cells as black dots
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_RESULTS)/6_final.def
+	python3 scripts/unit_map.py $< runs/017-eco2-cells.png --lef $(UNIT_MAP_LEFS) --dot 6 \
+	  --mark eco2_ 'u_regs.control_reg' 'u_regs.held[93]' 'u_regs.in_use[93]'

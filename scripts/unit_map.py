@@ -91,7 +91,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the macros' sizes")
     parser.add_argument("--grid", type=float, default=1.08, help="die grid of the keep-out's side, um")
     parser.add_argument("--width", type=int, default=800, help="picture width, pixels")
-    parser.add_argument("--mark", help="draw the cells whose names start with this as black dots over the rest")
+    parser.add_argument("--mark", nargs="+", help="draw the cells whose names start with one of these as black dots over the rest")
+    parser.add_argument("--dot", type=float, default=3, help="size of a marked cell's dot, pixels")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -113,7 +114,7 @@ def main():
     macros = []
     marked = []
     for name, master, x, y, orient in components:
-        if args.mark and name.startswith(args.mark):
+        if args.mark and name.startswith(tuple(args.mark)):
             marked.append((x, y))
         if master.startswith("fakeram"):
             macros.append((name, master, x, y, orient))
@@ -140,8 +141,8 @@ def main():
                 (kx1, ky2 - line, kx2, ky2), (kx2 - line, ky1, kx2, ky2)):
         paint(*box, KEEPOUT)
 
-    # Marked cells, three pixels across so that each shows
-    dot = 1.5 / scale
+    # Marked cells, a few pixels across so that each shows
+    dot = args.dot / 2 / scale
     for x, y in marked:
         paint(x - dot, y - dot, x + dot, y + dot, (0, 0, 0))
 
@@ -149,10 +150,11 @@ def main():
     listed = ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items()))
     print(f"unit_map: {len(macros)} macros, cells by unit: {listed} -> {args.png} ({columns} x {rows})")
     if args.mark:
-        print(f"unit_map: {len(marked)} cells marked ({args.mark}*)")
-        if not marked:
-            print(f"unit_map: no cell name starts with {args.mark}")
-            return 1
+        print(f"unit_map: {len(marked)} cells marked ({', '.join(args.mark)})")
+        for prefix in args.mark:
+            if not any(name.startswith(prefix) for name, *_ in components):
+                print(f"unit_map: no cell name starts with {prefix}")
+                return 1
     if len(macros) != 12:
         print(f"unit_map: expected 12 macros, found {len(macros)}")
         return 1
