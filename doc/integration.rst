@@ -21,6 +21,52 @@ and keep-out are release 1.2's; the placer chose new spots inside their
 regions for some pins (see Outline and pins), and the scan chains are
 longer. Each figure is given once below.
 
+Release 2.1 (ECO 2)
+-------------------
+
+Release 2.1 adds CONTROL.temporal_off, which the firmware sets for the first
+frame after a scene cut so that the previous field's vectors do not steer
+it. It is a functional ECO on release 2.0's routed database, so outline,
+pins and their order, macros, grid, bumps and the place of every cell of
+release 2.0 are unchanged, and the chip takes release 2.1's views in place
+of release 2.0's. Until release 2.1 passes sign-off, release 2.0 is the
+signed-off release (see the README for the state of each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x030
+     - CONTROL
+     - RW
+     - temporal_off 0
+     - 0
+
+CONTROL is part of the committed set: a write takes effect at the frame
+boundary after the next COMMIT is taken, like SIZE or PENALTY. With
+temporal_off set, every temporal neighbour of the frame is absent and the
+previous-field memories are not read, but the field stream must still send
+the whole previous field, with the same ``tready`` and ERROR rules.
+
+Software tells the releases apart by a read of 0x030. Release 2.0 refuses
+it (``pslverr`` high, data 0), and release 2.1 completes it without
+``pslverr``. Firmware that runs on both must not write CONTROL on release
+2.0, where the write is refused and changes nothing.
+
+The ECO added 24 cells and removed, resized and moved none: three scan flops
+(``u_regs.control_reg``, ``u_regs.held[93]`` and ``u_regs.in_use[93]``), the
+0x030 decode and the CONTROL load and read (14 gates in the register bank),
+and seven OA21 gates in the candidate generator, on the enables of the three
+previous-field memories and of the four window groups that take field rows
+y and y+1. ``control_reg`` and ``held[93]`` joined the ``pclk`` chain, which
+now has 263 flops, and ``in_use[93]`` joined ``clk`` chain 9, now 750 flops.
+The chain list in the build (``scan_chains.txt`` of the flow variant eco2)
+gives every chain's order.
+
 Hand-off views
 --------------
 
@@ -481,7 +527,11 @@ In functional use ``scan_en`` must be held at 0. The scan flops have only an
 inverted output, so a chain may invert the data that it shifts. The nine
 asynchronously cleared flops (the port handshakes and the reset
 synchronizers) are in the chains behind a scan multiplexer. The flow writes
-the chain order to ``build/mvr/results/asap7/mvr/base/scan_chains.txt``.
+the chain order of release 2.0 to
+``build/mvr/results/asap7/mvr/base/scan_chains.txt`` and the ECO stage that
+of release 2.1 to ``build/mvr/results/asap7/mvr/eco2/scan_chains.txt``. The
+table gives release 2.1's lengths; release 2.0 had 749 flops in chain 9 and
+261 in chain 16.
 
 .. csv-table::
    :header: "Chain", "Clock", "Flops", "``scan_in`` at x (um)", "``scan_out`` at x (um)"
@@ -495,17 +545,19 @@ the chain order to ``build/mvr/results/asap7/mvr/base/scan_chains.txt``.
    6, ``clk``, 749, 99.660, 107.436
    7, ``clk``, 749, 107.628, 112.812
    8, ``clk``, 748, 117.804, 119.820
-   9, ``clk``, 749, 127.884, 133.740
+   9, ``clk``, 750, 127.884, 133.740
    10, ``clk``, 749, 136.044, 142.668
    11, ``clk``, 749, 147.180, 153.420
    12, ``clk``, 749, 157.452, 162.252
    13, ``clk``, 748, 165.132, 170.124
    14, ``clk``, 749, 172.620, 174.444
    15, ``clk``, 749, 183.660, 192.108
-   16, ``pclk``, 261, 130.284, 132.300
+   16, ``pclk``, 263, 130.284, 132.300
 
-``scan_en`` drives a tree of 1,029 buffers and inverters with 12,487 loads:
-the scan enable of 12,233 scan flops, both select inputs of the nine scan
+``scan_en`` drives a tree of 1,029 buffers and inverters with 12,487 loads
+in release 2.0 (12,490 in release 2.1, whose three new flops take the
+``scan_en`` net of their chain neighbour): the scan enable of 12,233 scan
+flops, both select inputs of the nine scan
 multiplexers, the test enable of the 232 clock gates, and four gates that
 hold the synchronized resets inactive while ``scan_en`` is high. The
 functional mode holds it at 0. Scan shift times it as a port:
