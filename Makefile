@@ -92,7 +92,7 @@ signoff: $(FINAL_DEF) eco2 eco2-synth
 	  $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF) run $(firstword $(subst :, ,$(run))) -j $(JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(lastword $(subst :, ,$(run))) || status=1;) \
 	  $(MAKE) --no-print-directory pending OWN_CHECKS='$(OWN_CHECKS_LAYOUT)' CHECKS_DIR=$(CHECKS_DIR)/base; \
-	  $(MAKE) --no-print-directory pending $(ECO2_VARS); \
+	  $(MAKE) --no-print-directory pending $(ECO2_VARS) OWN_CHECKS='$(OWN_CHECKS) reference-slack:reference_setup_slack'; \
 	  test $$status -eq 0
 
 # Design descriptions of the other configurations: design.json with the main
@@ -222,12 +222,13 @@ scan-enable-report:
 TIMING_RUN ?= $(BUILD)/signoff/full
 TIMING_SLACK_MAX ?= 0
 TIMING_DIR ?= $(CHECKS_DIR)/timing_$(MVR_CLK_PERIOD)
+TIMING_CONSTRAINTS ?= constraints/mvr_func.sdc
 
 .PHONY: timing-report
 timing-report:
 	@mkdir -p $(TIMING_DIR)
 	@env TIMING_LIBS='$(SCAN_ENABLE_LIBS)' TIMING_NETLIST=$(TIMING_RUN)/layout/final.v TIMING_SPEF=$(TIMING_RUN)/parasitics/SS.spef \
-	  TIMING_SDC=constraints/mvr_func.sdc TIMING_SLACK_MAX=$(TIMING_SLACK_MAX) TIMING_PATHS=10 TIMING_OUT=$(TIMING_DIR)/endpoints.tsv \
+	  TIMING_SDC='$(TIMING_CONSTRAINTS)' TIMING_SLACK_MAX=$(TIMING_SLACK_MAX) TIMING_PATHS=10 TIMING_OUT=$(TIMING_DIR)/endpoints.tsv \
 	  sta -no_splash -exit scripts/timing_groups.tcl > $(TIMING_DIR)/paths.txt 2>&1 || { tail -20 $(TIMING_DIR)/paths.txt; exit 1; }
 	@grep -q '^TIMING GROUPS WRITTEN' $(TIMING_DIR)/paths.txt
 	@python3 scripts/timing_groups.py $(TIMING_DIR)/endpoints.tsv | tee $(TIMING_DIR)/summary.txt
@@ -302,7 +303,8 @@ checks: check-reset check-reset-netlist check-scan check-cells check-skew check-
   check-handoff-sdc check-power-workload
 
 selftests: check-designs-selftest check-floorplan-selftest check-floorplan-wire-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest \
-  check-views-selftest check-lanes-selftest check-random-start-selftest check-handoff-sdc-selftest check-power-workload-selftest
+  check-views-selftest check-lanes-selftest check-random-start-selftest check-handoff-sdc-selftest check-power-workload-selftest \
+  check-reference-slack-selftest
 
 # Rows for signoff/pending, one for each own check that fails, keyed by the
 # check's name and carrying its figure
@@ -322,8 +324,8 @@ pending:
 	    echo "pass $$key"; \
 	  else \
 	    echo "fail $$key"; \
-	    summary=$$(grep -E '(CHECK|SHARE|SKEW|SDC) FAIL|^FAIL' $(CHECKS_DIR)/$$check.out | head -3 | \
-	      sed -E 's/^ERROR: [^ ]+ //; s/^(RESET CHECK|SCAN CHECK|SLVT SHARE|CLOCK SKEW|HANDOFF SDC|POWER CHECK) FAIL:? //; s/^FAIL //' | paste -sd ';' -); \
+	    summary=$$(grep -E '(CHECK|SHARE|SKEW|SDC|SLACK) FAIL|^FAIL' $(CHECKS_DIR)/$$check.out | head -3 | \
+	      sed -E 's/^ERROR: [^ ]+ //; s/^(RESET CHECK|SCAN CHECK|SLVT SHARE|CLOCK SKEW|HANDOFF SDC|POWER CHECK|REFERENCE SLACK) FAIL:? //; s/^FAIL //' | paste -sd ';' -); \
 	    printf '%-20s %s\n' "$(PENDING_PREFIX)$$key" "$${summary:-did not run, see $(CHECKS_DIR)/$$check.out}" >> $(CHECKS_DIR)/pending; \
 	  fi; \
 	done

@@ -106,3 +106,36 @@ eco2-check-%: eco2 eco2-sources
 eco2-picture: $(ECO2_RESULTS)/6_final.def
 	python3 scripts/unit_map.py $< runs/017-eco2-cells.png --lef $(UNIT_MAP_LEFS) --dot 6 \
 	  --mark eco2_ 'u_regs.control_reg' 'u_regs.held[93]' 'u_regs.in_use[93]'
+
+# Setup against release 2.0's reference registers
+# Sign-off counts the port budgets from the register whose clock arrival is
+# nearest the mean, and registers with the same mean arrival differ by a few
+# ps in their early and late arrivals. The ECO's new sinks move the mean by
+# thousandths of a ps, which is enough to change that register and to move
+# the slack of every port path by up to 4 ps with no path changed. This
+# check times both databases with release 2.0's effective SDC of each rate,
+# so with its reference registers, and allows the ECO the goal's 2 ps.
+ECO2_REFERENCE_RATES = 4k144:full_4k144:eco2_4k144:701.4 4k120:full:eco2:841.7
+ECO2_REFERENCE_DIR = $(CHECKS_DIR)/reference_slack
+REFERENCE_COMPARE = python3 scripts/compare_wns.py --max-loss-ps 2
+
+.PHONY: check-reference-slack check-reference-slack-selftest
+check-reference-slack:
+	@mkdir -p $(ECO2_REFERENCE_DIR)
+	@status=0; $(foreach entry,$(ECO2_REFERENCE_RATES),$(call eco2_reference,$(subst :, ,$(entry)))) exit $$status
+
+# $(call eco2_reference,rate before after period)
+eco2_reference = $(foreach side,$(word 2,$(1)) $(word 3,$(1)),$(MAKE) --no-print-directory -s timing-report \
+  TIMING_RUN=$(BUILD)/signoff/$(side) TIMING_DIR=$(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(side) MVR_CLK_PERIOD=$(word 4,$(1)) \
+  TIMING_CONSTRAINTS=$(BUILD)/signoff/$(word 2,$(1))/timing/func/SS/effective.sdc TIMING_SDC_TIME_UNIT=ns TIMING_SLACK_MAX=200 \
+  > $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(side).log 2>&1 || status=1;) \
+  $(REFERENCE_COMPARE) --label '$(word 1,$(1)) ' $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 2,$(1))/summary.txt \
+  $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 3,$(1))/summary.txt || status=1;
+
+# The case loses 2.5 ps against its start.
+check-reference-slack-selftest:
+	@if $(REFERENCE_COMPARE) tests/cases/reference_slack_before.txt tests/cases/reference_slack_after.txt > /dev/null; then \
+	  echo "reference slack check passed a loss of 2.5 ps"; exit 1; fi
+	@if $(REFERENCE_COMPARE) tests/cases/reference_slack_before.txt tests/cases/views_ports.rst > /dev/null 2>&1; then \
+	  echo "reference slack check passed a report without its summary"; exit 1; fi
+	@echo "reference slack check fails on both cases"

@@ -29,6 +29,10 @@ link_design mvr
 read_spef [setting TIMING_SPEF]
 # The port budgets count from the routed tree's mean arrival.
 set ::clock_tree_built 1
+# A sign-off run's effective SDC gives its times in ns.
+if {[info exists ::env(TIMING_SDC_TIME_UNIT)] && $::env(TIMING_SDC_TIME_UNIT) ne ""} {
+  set_cmd_units -time $::env(TIMING_SDC_TIME_UNIT)
+}
 foreach sdc [setting TIMING_SDC] { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
