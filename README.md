@@ -21,6 +21,44 @@ top level with the clock tree light grey.
 
 ## Targets and results
 
+### Release 2.1 (ECO 2), in progress
+
+Release 2.1 adds CONTROL.temporal_off at 0x030, which drops the temporal
+candidates for a frame such as the first after a scene cut
+(doc/interface.rst, Candidates and Registers). It is a functional ECO on
+release 2.0's routed database: `rtl/` and the flow stay release 2.0's, the
+RTL and bench changes are patches in `eco/` that make applies to copies, and
+`eco/eco2.tcl` adds the 24 cells of the difference to the routed database
+(doc/plan.rst, ECO 2; runs/017-eco2.rst). Its configurations are
+`signoff/mvr_eco2.toml` (841.7 ps) and `signoff/mvr_eco2_4k144.toml`
+(701.4 ps). **Release 2.1 is not signed off, and release 2.0 (tag `v2.0`)
+stays the signed-off release**; `make signoff` now builds release 2.0,
+applies the ECO and judges all four configurations.
+
+Figures of release 2.1 below are from run 37 at commit 656cefe (the ECO
+stage as committed, on release 2.0's rebuilt database, judged by
+`signoff run --only` at each rate and by the own checks), against release
+2.0's run 35. The whole `make signoff` from an empty build folder (run 38)
+is recorded in runs/017-eco2.rst.
+
+| Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
+|---|---|---|---|---|---|
+| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers | +149.5 ps (release 2.0 +147.1) | sign-off slack; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
+| hold, both modes, `scan_en` timed | not negative at SS and FF | +14.9 ps SS, +2.9 ps FF | the same | sign-off slack | closed |
+| main-clock skew | `clock_skew_ns` at most 72 ps; spread at most 72 ps at each corner | 41.7 ps; 48.3 / 32.7 / 25.4 ps at SS / TT / FF | the same tree | sign-off clocks, `make eco2-check-skew` | closed |
+| throughput | at most 256 cycles a vector | 205 with `temporal_off` clear and set | the same | bench `cycles_per_vector` | closed |
+| power at the virus, SS | at most 1% over release 2.0: 62.88 mW, 52.36 mW | 62.256 mW (release 2.0 62.256) | run 38 | sign-off power | closed at 701.4 ps |
+| static IR at 1.25 times the virus | 3% a rail | 1.82% VSS (11.44 mV at the virus, as release 2.0) | run 38 | sign-off ir | closed at 701.4 ps |
+| ECO cells | `cells_moved` 0, `cells_added` at most 300 (plan: about 30) | 24 added, 0 removed, resized or moved, 65 nets rerouted | the same | sign-off frozen | closed |
+| logic | equal to the synthesis of the patched RTL | equivalence and RTL check passed (run 36) | the same netlist | sign-off equiv, rtl | closed |
+| scan | every chain shifts, new flops stitched on their own clock | 17 chains pass, chain 9 750 flops, chain 16 263 | the same | `make eco2-check-scan` | closed |
+| SLVT share | at most 32% of cells | 5.68% of 54,133 cells | the same | `make eco2-check-cells` | closed |
+| cell area | | 8,886.1 um2 (release 2.0 8,883.0) | the same | sign-off placement | |
+| locked bench on the patched RTL | every run passes | six of seven; `+test=apb` fails at its read of 0x030, which release 2.1 maps | the same | the simulator | open, row in `tb/pending` |
+| whole sign-off and `--release` on all four configurations | SIGNOFF PASS | run 38 | run 38 | `make signoff` | open |
+
+### Release 2.0
+
 **Release 2.0 is the signed-off release**: one database signed off at
 1.4256 GHz (4K144, `clk` at 701.4 ps, `signoff/mvr_4k144.toml`) and at
 1.188 GHz (4K120, 841.7 ps, `signoff/mvr.toml`). One `make signoff` from a
@@ -32,7 +70,9 @@ that build from the repository at commit 12769ea, which differs from
 PASS** on both (29 passed each, the lock and record checks included), and
 **release 2.0 is commit 12769ea** (tag `v2.0`). Release 1.2 is still built
 by checking out commit 16548c6 (tag `v1.2`) and running `make signoff`
-there.
+there. Release 2.0 itself is built by checking out tag `v2.0` and running
+`make signoff` there; on main, `make signoff` still rebuilds its database,
+byte for byte, as the start of ECO 2.
 
 Against release 1.2 the RTL gained a port stage of registers behind the
 luma inputs (with a four-beat buffer in each window fetch, commit 4415c38)
