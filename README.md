@@ -172,7 +172,9 @@ constraints that match nothing, macros, supplies), the equivalence of the
 placed netlist with the RTL, the early sign-off on the placed DEF, the
 floorplan and scan check, and the bad inputs that each own check must fail
 on. The 4K144 configuration's lock and design description are checked as
-well, and that the description is current (`make check-designs`). On a
+well, and that the descriptions are current (`make check-designs`), and
+for ECO 2 that both patches apply, its lock holds at both rates and the
+patched bench passes on the patched RTL. On a
 clean clone of commit 12769ea with an empty HOME it passed in 30 minutes on
 4 cores (`CI_JOBS=4`), beside a sign-off run.
 Other targets:
@@ -192,7 +194,10 @@ Other targets:
 | `make timing-report` | setup endpoints of a sign-off run by unit and path group, and the worst paths in full, at the rate of `MVR_CLK_PERIOD` (701.4 by default) |
 | `make scan-enable-report` | the latest and earliest arrival of `scan_en` at SS, from the pin |
 | `make checks` | the project's own checks on the routed design |
-| `make signoff` | the whole level from a clean checkout to GDS and the views, `signoff run signoff/mvr.toml` (1.188 GHz) and `signoff/mvr_4k144.toml` (1.4256 GHz) on the same build, then every own check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco2-sources`, `make eco2-synth`, `make eco2` | ECO 2: the patched copies of `rtl/` and `tb/` in `build/eco2/src`, their synthesis, and the ECO on release 2.0's routed database (flow variant `eco2`) |
+| `make eco2-views`, `make eco2-check-NAME`, `make eco2-picture` | the hand-off views of the ECO database in `build/mvr/views_eco2/`, one own check on it (such as `eco2-check-scan`), and the picture with the ECO's cells marked |
+| `make check-reference-slack` | setup of release 2.0's and the ECO's sign-off netlists against release 2.0's port-budget reference registers |
+| `make signoff` | the whole level from a clean checkout: release 2.0 to GDS, ECO 2 on it and the ECO's views, then `signoff run` on `signoff/mvr.toml`, `mvr_4k144.toml`, `mvr_eco2.toml` and `mvr_eco2_4k144.toml` one after the other, the layout checks on release 2.0's database and every own check on the ECO's (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 The power-virus stimulus is the bench run `+test=virus` of
 `tb/mvr_tb.sv`; sign-off takes the power and IR activity from it, and
@@ -216,8 +221,9 @@ their versions and which step each one runs.
 | `constraints/` | functional and shift-mode constraints, and the flow's constraints |
 | `flow/` | the flow settings, the list of gated register groups, and the floorplan, macro, power-grid, scan, clock-tree, threshold recovery, export and power-report scripts and rules |
 | `scripts/` | own checks and generators (bumps, floorplan check, SLVT share, clock skew, IR maps, power report and hold duty, workload power check) |
-| `signoff/` | the sign-off configurations of both rates (`mvr.toml` at 1.188 GHz, `mvr_4k144.toml` at 1.4256 GHz) with release 2.0's goals, what they share (`mvr_common.toml`), the specification's limits of both rates, and the locked limits of ECO 1, kept for release 1.1's commit |
-| `designs/` | the design description at 1.4256 GHz, written from `design.json` by `make designs` |
+| `signoff/` | the sign-off configurations of release 2.0 at both rates (`mvr.toml` at 1.188 GHz, `mvr_4k144.toml` at 1.4256 GHz) and of ECO 2 (`mvr_eco2.toml`, `mvr_eco2_4k144.toml`), what they share (`mvr_common.toml`), the specification's limits of each, and the locked limits of ECO 1, kept for release 1.1's commit |
+| `designs/` | the design descriptions at 1.4256 GHz and of ECO 2 at both rates, written from `design.json` by `make designs` |
+| `eco/` | ECO 2: the RTL and bench patches, the stage on the routed database and its make rules |
 | `doc/` | the interface specification, the plan, the integration notes and the design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the last recorded sign-off of each configuration |
 | `tests/cases/` | the bad inputs of the own checks |
