@@ -411,13 +411,47 @@ the commit named.
      - 54,109
      - 8,883.0
      - ``016-release20.rst``
+   * - 36
+     - 16b027b + ECO 2 (e77c333)
+     - ECO on run 35's routed database, sign-off ``--only logic,timing``
+     - +20.3
+     - 0
+     - +2.7
+     - -
+     - -
+     - 54,133
+     - 8,886.1
+     - ``017-eco2.rst``
+   * - 37
+     - 656cefe (ECO 2)
+     - ECO with the clock leaves' wires kept, sign-off ``--only`` at both rates
+     - +21.4
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,133
+     - 8,886.1
+     - ``017-eco2.rst``
+   * - 38
+     - 133d00b (ECO 2)
+     - release 2.0 and ECO 2 by ``make signoff`` from an empty build
+     - +21.4
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,133
+     - 8,886.1
+     - ``017-eco2.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
 full sign-off of each configuration (run 17), which sign-off's record check
 compares later runs against; from run 27 on its ``mvr`` rows were release
 1.2's, and from run 35 on its ``mvr`` and ``mvr_4k144`` rows are release
-2.0's, and its ``mvr_eco1`` rows stay those of release 1.1's ECO
+2.0's (renewed by run 38), run 38 added the rows of ``mvr_eco2`` and
+``mvr_eco2_4k144``, and its ``mvr_eco1`` rows stay those of release 1.1's ECO
 configuration, which left main with release 1.2. From run 14 on, the hold
 column is the worst hold at FF over both modes, ``scan_en`` included. In
 runs 14 to 17 overflow is that of release 1.0's global route, which the
@@ -426,5 +460,7 @@ ECO's incremental routing leaves alone. Runs 18 to 26 were judged by
 figure that was not read. The hand-off views and the virus stimulus of a rebuild on 4 cores
 are in ``009-virus-and-views.rst``. From run 28 on, timing is at 701.4 ps;
 runs 29 and 30 take setup from ``make timing-report`` on the flow's own
-netlist and parasitics and hold from the flow's report. From run 12 on, the RTL carries the
+netlist and parasitics and hold from the flow's report. Runs 36 to 38 are ECO 2 on run 35's database; their WNS is sign-off's at
+701.4 ps, whose port-budget reference register the ECO changed
+(``017-eco2.rst``). From run 12 on, the RTL carries the
 assertions beside the SRAM clock gates, which leave the netlist unchanged.

@@ -41,3 +41,31 @@ mvr_eco1,setup_slack_ns,0.071096
 mvr_eco1,synth_cells,50246
 mvr_eco1,timed_endpoints,60603
 mvr_eco1,wire_length_um,331377
+mvr_eco2,bench_cycles_per_vector,205
+mvr_eco2,cell_area_um2,8886.15
+mvr_eco2,core_area_um2,31296.8
+mvr_eco2,die_area_um2,32087.7
+mvr_eco2,excepted_endpoints,520
+mvr_eco2,exceptions,13
+mvr_eco2,hold_slack_ns,0.002929
+mvr_eco2,max_delays_ns,0.8417
+mvr_eco2,period_ns,0.8417
+mvr_eco2,power_mw,51.8456
+mvr_eco2,setup_slack_ns,0.149454
+mvr_eco2,synth_cells,46855
+mvr_eco2,timed_endpoints,63342
+mvr_eco2,wire_length_um,319990
+mvr_eco2_4k144,bench_cycles_per_vector,205
+mvr_eco2_4k144,cell_area_um2,8886.15
+mvr_eco2_4k144,core_area_um2,31296.8
+mvr_eco2_4k144,die_area_um2,32087.7
+mvr_eco2_4k144,excepted_endpoints,520
+mvr_eco2_4k144,exceptions,13
+mvr_eco2_4k144,hold_slack_ns,0.002929
+mvr_eco2_4k144,max_delays_ns,0.7014
+mvr_eco2_4k144,period_ns,0.7014
+mvr_eco2_4k144,power_mw,62.2564
+mvr_eco2_4k144,setup_slack_ns,0.021376
+mvr_eco2_4k144,synth_cells,46855
+mvr_eco2_4k144,timed_endpoints,63342
+mvr_eco2_4k144,wire_length_um,319990

@@ -35,27 +35,35 @@ RTL and bench changes are patches in `eco/` that make applies to copies, and
 stays the signed-off release**; `make signoff` now builds release 2.0,
 applies the ECO and judges all four configurations.
 
-Figures of release 2.1 below are from run 37 at commit 656cefe (the ECO
-stage as committed, on release 2.0's rebuilt database, judged by
-`signoff run --only` at each rate and by the own checks), against release
-2.0's run 35. The whole `make signoff` from an empty build folder (run 38)
-is recorded in runs/017-eco2.rst.
+One `make signoff` from a clean clone of commit 133d00b with an empty build
+folder (run 38, runs/017-eco2.rst) rebuilt release 2.0 byte for byte, applied
+the ECO and gave **SIGNOFF PASS** on `mvr`, `mvr_4k144` and `mvr_eco2`
+(841.7 ps, 29 passed), and **SIGNOFF FAIL** on `mvr_eco2_4k144` (701.4 ps)
+on one goal only, setup at SS, with every own check passing on both
+databases. That goal is a measurement of sign-off's port-budget reference
+register, which the ECO's new clock sinks changed: timed against release
+2.0's reference registers, every path keeps its slack (`make
+check-reference-slack`, 24.5 ps as release 2.0). It stands in `tb/pending`
+as a `tool:` row, so a whole run would now end OPEN. `signoff run
+--release` was not run. Every figure below is run 38's unless the row says
+otherwise; release 2.0's figures are in its section below.
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
 |---|---|---|---|---|---|
-| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers | +149.5 ps (release 2.0 +147.1) | sign-off slack; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
-| hold, both modes, `scan_en` timed | not negative at SS and FF | +14.9 ps SS, +2.9 ps FF | the same | sign-off slack | closed |
-| main-clock skew | `clock_skew_ns` at most 72 ps; spread at most 72 ps at each corner | 41.7 ps; 48.3 / 32.7 / 25.4 ps at SS / TT / FF | the same tree | sign-off clocks, `make eco2-check-skew` | closed |
+| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers | +149.5 ps (release 2.0 +147.1) | sign-off slack and goals; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
+| hold, both modes, `scan_en` timed | not negative at SS and FF | +14.9 ps SS, +2.9 ps FF | the same | sign-off slack and goals | closed |
+| main-clock skew | `clock_skew_ns` at most 72 ps; spread at most 72 ps at each corner | 41.7 ps; 48.3 / 32.7 / 25.4 ps at SS / TT / FF | the same tree | sign-off clocks, `make check-skew` on the ECO database | closed |
 | throughput | at most 256 cycles a vector | 205 with `temporal_off` clear and set | the same | bench `cycles_per_vector` | closed |
-| power at the virus, SS | at most 1% over release 2.0: 62.88 mW, 52.36 mW | 62.256 mW (release 2.0 62.256) | run 38 | sign-off power | closed at 701.4 ps |
-| static IR at 1.25 times the virus | 3% a rail | 1.82% VSS (11.44 mV at the virus, as release 2.0) | run 38 | sign-off ir | closed at 701.4 ps |
+| power at the virus, SS | at most 1% over release 2.0: 62.88 mW, 52.36 mW | 62.256 mW (release 2.0 62.256) | 51.846 mW (51.845) | sign-off power | closed |
+| static IR at 1.25 times the virus | 3% a rail (2.4% at the virus) | 1.82% VSS, 1.31% VDD, as release 2.0 | 1.52%, 1.09% | sign-off ir | closed |
 | ECO cells | `cells_moved` 0, `cells_added` at most 300 (plan: about 30) | 24 added, 0 removed, resized or moved, 65 nets rerouted | the same | sign-off frozen | closed |
-| logic | equal to the synthesis of the patched RTL | equivalence and RTL check passed (run 36) | the same netlist | sign-off equiv, rtl | closed |
-| scan | every chain shifts, new flops stitched on their own clock | 17 chains pass, chain 9 750 flops, chain 16 263 | the same | `make eco2-check-scan` | closed |
-| SLVT share | at most 32% of cells | 5.68% of 54,133 cells | the same | `make eco2-check-cells` | closed |
+| logic | equal to the synthesis of the patched RTL | equivalence and RTL check passed | the same | sign-off equiv, rtl | closed |
+| scan | every chain shifts, new flops on chains of their own clock | 17 chains pass, chain 9 750 flops, chain 16 263 | the same | `make check-scan` on the ECO database | closed |
+| reset, views, hand-off SDC, workload power, SLVT, floorplan | the own checks | all pass on the ECO database; SLVT 5.68% of 54,133 cells; workload cells 15.066 mW | the same | `make pending` with the ECO's settings | closed |
+| mutants, coverage | survivors get better tests | 29 of 30 killed, 99.66% lines, 98.32% branches | the same | sign-off mutants, coverage | closed |
 | cell area | | 8,886.1 um2 (release 2.0 8,883.0) | the same | sign-off placement | |
 | locked bench on the patched RTL | every run passes | six of seven; `+test=apb` fails at its read of 0x030, which release 2.1 maps | the same | the simulator | open, row in `tb/pending` |
-| whole sign-off and `--release` on all four configurations | SIGNOFF PASS | run 38 | run 38 | `make signoff` | open |
+| `signoff run --release` on all four configurations | SIGNOFF PASS | not run | not run | sign-off | open |
 
 ### Release 2.0
 
