@@ -210,12 +210,16 @@ eleven on the ECO's:
    POWER CHECK PASS: cells 15.066 mW at the workload, +1.7% against release 1.2's 14.815 mW
 
 ``make signoff`` ended with an error because one sign-off run failed.
-``signoff run --release`` was not run on any of the four configurations:
-release 2.1 cannot pass it while its setup goal at 701.4 ps is open, and
-release 2.0's configurations, whose ``[files]`` moved from the shared file
-into each, passed their whole runs above but not ``--release`` since that
-change. ``runs/signoff.csv`` now holds the four configurations' rows of
-run 38.
+``runs/signoff.csv`` now holds the four configurations' rows of run 38.
+With it committed, ``signoff run signoff/mvr_eco2.toml --release`` from
+commit f1a3b95 on the same build passed::
+
+   SIGNOFF PASS mvr_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``--release`` was not run on the other three: ``mvr_eco2_4k144`` cannot pass
+it while its setup goal is open, and release 2.0's configurations, whose
+``[files]`` moved from the shared file into each, passed their whole runs
+above but have not had ``--release`` since that change.
 
 Before and after
 ----------------

@@ -44,8 +44,11 @@ databases. That goal is a measurement of sign-off's port-budget reference
 register, which the ECO's new clock sinks changed: timed against release
 2.0's reference registers, every path keeps its slack (`make
 check-reference-slack`, 24.5 ps as release 2.0). It stands in `tb/pending`
-as a `tool:` row, so a whole run would now end OPEN. `signoff run
---release` was not run. Every figure below is run 38's unless the row says
+as a `tool:` row, so a whole run would now end OPEN. On that build,
+`signoff run signoff/mvr_eco2.toml --release` from commit f1a3b95 (which
+adds documents and run 38's `runs/signoff.csv`) gave **SIGNOFF PASS** (30
+passed, lock and record included); `--release` was not run on the other
+three configurations. Every figure below is run 38's unless the row says
 otherwise; release 2.0's figures are in its section below.
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
@@ -63,7 +66,7 @@ otherwise; release 2.0's figures are in its section below.
 | mutants, coverage | survivors get better tests | 29 of 30 killed, 99.66% lines, 98.32% branches | the same | sign-off mutants, coverage | closed |
 | cell area | | 8,886.1 um2 (release 2.0 8,883.0) | the same | sign-off placement | |
 | locked bench on the patched RTL | every run passes | six of seven; `+test=apb` fails at its read of 0x030, which release 2.1 maps | the same | the simulator | open, row in `tb/pending` |
-| `signoff run --release` on all four configurations | SIGNOFF PASS | not run | not run | sign-off | open |
+| `signoff run --release` on all four configurations | SIGNOFF PASS | not run | PASS on `mvr_eco2` (f1a3b95); `mvr` not run | sign-off | open |
 
 ### Release 2.0
 
