@@ -121,6 +121,7 @@ REFERENCE_COMPARE = python3 scripts/compare_wns.py --max-loss-ps 2
 
 .PHONY: check-reference-slack check-reference-slack-selftest
 check-reference-slack:
+	@rm -rf $(ECO2_REFERENCE_DIR)
 	@mkdir -p $(ECO2_REFERENCE_DIR)
 	@status=0; $(foreach entry,$(ECO2_REFERENCE_RATES),$(call eco2_reference,$(subst :, ,$(entry)))) exit $$status
 
@@ -129,13 +130,16 @@ eco2_reference = $(foreach side,$(word 2,$(1)) $(word 3,$(1)),$(MAKE) --no-print
   TIMING_RUN=$(BUILD)/signoff/$(side) TIMING_DIR=$(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(side) MVR_CLK_PERIOD=$(word 4,$(1)) \
   TIMING_CONSTRAINTS=$(BUILD)/signoff/$(word 2,$(1))/timing/func/SS/effective.sdc TIMING_SDC_TIME_UNIT=ns TIMING_SLACK_MAX=200 \
   > $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(side).log 2>&1 || status=1;) \
-  $(REFERENCE_COMPARE) --label '$(word 1,$(1)) ' $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 2,$(1))/summary.txt \
-  $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 3,$(1))/summary.txt || status=1;
+  $(REFERENCE_COMPARE) --label '$(word 1,$(1)) ' $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 2,$(1))/endpoints.tsv \
+  $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 3,$(1))/endpoints.tsv || status=1;
 
-# The case loses 2.5 ps against its start.
+# The cases lose 2.5 ps against their start, list no endpoint, and are no
+# endpoint table at all.
 check-reference-slack-selftest:
-	@if $(REFERENCE_COMPARE) tests/cases/reference_slack_before.txt tests/cases/reference_slack_after.txt > /dev/null; then \
+	@if $(REFERENCE_COMPARE) tests/cases/reference_slack_before.tsv tests/cases/reference_slack_after.tsv > /dev/null; then \
 	  echo "reference slack check passed a loss of 2.5 ps"; exit 1; fi
-	@if $(REFERENCE_COMPARE) tests/cases/reference_slack_before.txt tests/cases/views_ports.rst > /dev/null 2>&1; then \
-	  echo "reference slack check passed a report without its summary"; exit 1; fi
-	@echo "reference slack check fails on both cases"
+	@if $(REFERENCE_COMPARE) tests/cases/reference_slack_before.tsv tests/cases/reference_slack_empty.tsv > /dev/null 2>&1; then \
+	  echo "reference slack check passed a table without endpoints"; exit 1; fi
+	@if $(REFERENCE_COMPARE) tests/cases/reference_slack_before.tsv tests/cases/views_ports.rst > /dev/null 2>&1; then \
+	  echo "reference slack check passed a file that is no endpoint table"; exit 1; fi
+	@echo "reference slack check fails on all three cases"

@@ -1,29 +1,32 @@
 #!/usr/bin/env python3
-"""Compare the worst setup slack of two timing reports (make timing-report)."""
+"""Compare the worst setup slack of two endpoint tables (make timing-report)."""
 
 import argparse
-import re
+import csv
 import sys
-
-LINE = re.compile(r"^setup: WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps, ([0-9]+) failing endpoints$")
 
 
 def worst(path):
+    # An empty table means that no endpoint came under the report's bound, so
+    # there is nothing to compare, not a slack of 0.
     try:
-        with open(path) as text:
-            for line in text:
-                found = LINE.match(line.strip())
-                if found:
-                    return float(found.group(1))
+        with open(path, newline="") as text:
+            rows = list(csv.DictReader(text, delimiter="\t"))
     except OSError as error:
         raise SystemExit(f"REFERENCE SLACK FAIL: {path} could not be read ({error.strerror})")
-    raise SystemExit(f"REFERENCE SLACK FAIL: {path} has no setup summary line")
+    try:
+        slacks = [float(row["slack_ps"]) for row in rows]
+    except (KeyError, TypeError, ValueError):
+        raise SystemExit(f"REFERENCE SLACK FAIL: {path} has no slack_ps column of numbers")
+    if not slacks:
+        raise SystemExit(f"REFERENCE SLACK FAIL: {path} lists no endpoint")
+    return min(slacks)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("before", help="summary of the start database")
-    parser.add_argument("after", help="summary of the changed database, timed with the same constraints")
+    parser.add_argument("before", help="endpoints of the start database")
+    parser.add_argument("after", help="endpoints of the changed database, timed with the same constraints")
     parser.add_argument("--max-loss-ps", type=float, required=True)
     parser.add_argument("--label", default="")
     args = parser.parse_args()
