@@ -193,7 +193,8 @@ other in about three hours:
 The only miss is the setup goal at 701.4 ps of runs 36 and 37. Its
 ``tool:`` row in ``tb/pending`` came after commit 133d00b, so a whole run
 now would end OPEN, not PASS; that run was not made. On the same build
-``make check-reference-slack`` (commit 5a0de08) gave::
+``make check-reference-slack`` gave, at commit 5a0de08 and again at
+74c4199, which reads the endpoint tables rather than the report's summary::
 
    REFERENCE SLACK PASS: 4k144 WNS 24.5 ps against 24.5 ps, +0.0 ps lost, at most 2.0
    REFERENCE SLACK PASS: 4k120 WNS 147.1 ps against 147.1 ps, +0.0 ps lost, at most 2.0

@@ -53,7 +53,7 @@ otherwise; release 2.0's figures are in its section below.
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
 |---|---|---|---|---|---|
-| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers | +149.5 ps (release 2.0 +147.1) | sign-off slack and goals; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
+| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers (run 38's build, check at commit 74c4199) | +149.5 ps (release 2.0 +147.1); +147.1 ps against release 2.0's reference registers | sign-off slack and goals; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
 | hold, both modes, `scan_en` timed | not negative at SS and FF | +14.9 ps SS, +2.9 ps FF | the same | sign-off slack and goals | closed |
 | main-clock skew | `clock_skew_ns` at most 72 ps; spread at most 72 ps at each corner | 41.7 ps; 48.3 / 32.7 / 25.4 ps at SS / TT / FF | the same tree | sign-off clocks, `make check-skew` on the ECO database | closed |
 | throughput | at most 256 cycles a vector | 205 with `temporal_off` clear and set | the same | bench `cycles_per_vector` | closed |
