@@ -133,6 +133,22 @@ eco2_reference = $(foreach side,$(word 2,$(1)) $(word 3,$(1)),$(MAKE) --no-print
   $(REFERENCE_COMPARE) --label '$(word 1,$(1)) ' $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 2,$(1))/endpoints.tsv \
   $(ECO2_REFERENCE_DIR)/$(word 1,$(1))_$(word 3,$(1))/endpoints.tsv || status=1;
 
+# Registers nearest the mean arrival of clk in a sign-off run at SS, with
+# their early and late arrivals and the one that sign-off took
+MEAN_RUN ?= $(BUILD)/signoff/eco2_4k144
+MEAN_COUNT ?= 10
+MEAN_LOG = $(CHECKS_DIR)/mean_arrival_$(notdir $(MEAN_RUN)).log
+
+.PHONY: mean-arrival
+mean-arrival:
+	@test -f $(MEAN_RUN)/layout/final.odb || { echo "no sign-off database in $(MEAN_RUN)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@env MEAN_LIBS='$(SCAN_ENABLE_LIBS)' MEAN_DB=$(MEAN_RUN)/layout/final.odb MEAN_SPEF=$(MEAN_RUN)/parasitics/SS.spef \
+	  MEAN_SDC=constraints/mvr_func.sdc MEAN_COUNT=$(MEAN_COUNT) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/mean_arrival.tcl > $(MEAN_LOG) 2>&1 \
+	  || { tail -5 $(MEAN_LOG); exit 1; }
+	@sed -n '/^MEAN ARRIVAL/,$$p' $(MEAN_LOG)
+
 # The cases lose 2.5 ps against their start, list no endpoint, and are no
 # endpoint table at all.
 check-reference-slack-selftest:
