@@ -1220,8 +1220,8 @@ for word and runs these cases:
    * - ``+test=temporal`` (release 2.1)
      - pan frames whose previous field holds the true motion, ``temporal_off`` on and off in a random pattern, no previous-field read and every field write counted at the macro models (E2-5)
    * - ``+test=control`` (release 2.1)
-     - CONTROL's reset value, reserved bits and neighbouring addresses, and a set in use that follows the commits alone (E2-2, E2-3)
+     - CONTROL's reset value, reserved bits and neighbouring addresses, and a set in use that follows the commits alone (E2-2, E2-3); a COMMIT that lands in each ``pclk`` cycle from 8 before to 4 after a frame's last output word, where the next frame must run the old set or the new one whole
    * - ``+test=control_resets`` (release 2.1)
-     - each reset alone with the bit in use, with a commit pending, and with an access in the first cycle after its release (E2-1, E2-4)
+     - each reset alone with the bit in use, with a commit pending, and with an access in the first cycle after its release (E2-1, E2-4); ``presetn`` at each ``clk`` cycle from 24 before to 80 after a frame's last output word with a commit pending that flips the bit and changes the other fields, so that the set is taken whole or dropped and a mix of the two fails the word checks
    * - ``+test=throughput_temporal_off`` (release 2.1)
      - the workload's rows with the bit set, ``cycles_per_vector``

@@ -82,15 +82,25 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
    localparam bit [31:0] ID_VALUE = 32'h4D56_5231;
  
    // ERROR bits
-@@ -245,6 +246,7 @@
+@@ -240,11 +241,17 @@
+   longint row_end [MAX_FRAMES][4];
+   longint row_first [MAX_FRAMES][4];
+ 
++  // last output word of each frame
++  longint last_word_cycle [MAX_FRAMES];
++  realtime last_word_time [MAX_FRAMES];
++
+   // picture content
+   localparam int CONTENT_TEXTURE = 0;
    localparam int CONTENT_NOISE = 1;
    localparam int CONTENT_BINARY = 2;
    localparam int CONTENT_FLAT = 3;
 +  localparam int CONTENT_PAN = 4;
++  localparam int CONTENT_PAN_EDGE = 5;
  
    function automatic int hash(int a, int b, int salt);
      bit [31:0] h;
-@@ -281,6 +283,21 @@
+@@ -281,6 +288,21 @@
      return ((px >>> 6) + salt) % 3 * 3 - 3;
    endfunction
  
@@ -112,7 +122,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
    function automatic int luma_pixel(int kind, int reference, int px, int py, int salt);
      int shift;
      case (kind)
-@@ -323,6 +340,18 @@
+@@ -323,6 +345,33 @@
                       below(RNG_DATA, 8192));
    endfunction
  
@@ -128,10 +138,25 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
 +                     hash(index, k, seed + 17) * 32);
 +  endfunction
 +
++  // Previous-field word of a pan frame whose field holds its motion in the
++  // last column only. The other columns point the other way, so that the
++  // first blocks of a row find no temporal candidate that fits, and their
++  // words depend on the penalties, the seed and the threshold whatever
++  // temporal_off is.
++  function automatic bit [31:0] pan_edge_word(int k, int index);
++    int salt;
++    int w;
++    salt = k * 5 + seed;
++    w = int'(frames[k].set.width);
++    if (index % w == w - 1)
++      return pan_word(k, index);
++    return make_word(-4 * pan_dx(salt), -4 * pan_dy(salt), 0, 0);
++  endfunction
++
    // Frame k, with luma for its first rows only when rows is 0 or more. The
    // sources then send those rows and the field rows that they read.
    int plan_rows [MAX_FRAMES];
-@@ -362,6 +391,42 @@
+@@ -362,6 +411,42 @@
      return k;
    endfunction
  
@@ -174,7 +199,16 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
    //--------------------------------------------------------------------
    // Sources
    //--------------------------------------------------------------------
-@@ -671,6 +736,8 @@
+@@ -634,6 +719,8 @@
+   set_t held_set;
+   bit commit_outstanding = 1'b0;
+   bit commit_uncertain = 1'b0;
++  bit commit_writing = 1'b0;
++  realtime commit_write_start = 0.0;
+   realtime commit_done_time = 0.0;
+   realtime last_take_time = -1.0e9;
+   int sets_taken = 0;
+@@ -671,6 +758,8 @@
      event_times.push_back($realtime);
    endfunction
  
@@ -183,7 +217,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
    // expected words of frame k with the set it was opened with
    function automatic void resolve_frame(int k, set_t set);
      frame f;
-@@ -678,6 +745,7 @@
+@@ -678,6 +767,7 @@
      int w;
      int rows;
      f = frames[k];
@@ -191,7 +225,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
      if (!same_size(set, f.set)) begin
        if (!foreign_allowed)
          fail($sformatf("frame %0d opened with a set of size %0dx%0d, planned %0dx%0d", k,
-@@ -722,15 +790,106 @@
+@@ -722,15 +812,109 @@
              word = f.words[y * w + x];
              follower.field[y * next_w + x] = word;
            end
@@ -200,6 +234,9 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
 +      if (content_kind[k + 1] == CONTENT_PAN)
 +        foreach (follower.field[i])
 +          follower.field[i] = pan_word(k + 1, i);
++      if (content_kind[k + 1] == CONTENT_PAN_EDGE)
++        foreach (follower.field[i])
++          follower.field[i] = pan_edge_word(k + 1, i);
        push_field(k + 1);
      end
    endfunction
@@ -298,15 +335,30 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
      record_open(k);
      sure = 1'b1;
      taken = 1'b0;
-@@ -829,6 +988,7 @@
+@@ -748,6 +932,12 @@
+         taken = 1'b1;
+       else if (commit_outstanding)
+         sure = 1'b0;
++
++      // The COMMIT write lands at the pclk edge after pready rises, half a
++      // pclk cycle before commit_set marks the commit, and a frame that opens
++      // in between may take it or not.
++      if (commit_writing && apb_sample_time > commit_write_start && $realtime >= apb_sample_time + PCLK_NS)
++        sure = 1'b0;
+     end
+     note($sformatf("frame %0d opened: after reset %b, commit outstanding %b uncertain %b, taken %b, sure %b",
+                    k, resolve_after_reset[k], commit_outstanding, commit_uncertain, taken, sure));
+@@ -829,6 +1019,9 @@
        if (e.block == frames[e.frame].field_words() - 1) begin
          frame_done[e.frame] = 1'b1;
          note($sformatf("frame %0d done", e.frame));
++        last_word_cycle[e.frame] = cycle;
++        last_word_time[e.frame] = $realtime;
 +        judge_field_access(e.frame);
          frames_completed++;
          frames_since_reset++;
          last_frame_end = $realtime;
-@@ -959,6 +1119,7 @@
+@@ -959,6 +1152,7 @@
    bit [31:0] shadow_unreliable;
    bit [31:0] shadow_seed;
    bit [31:0] shadow_irq_enable;
@@ -314,7 +366,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
  
    function automatic void shadow_reset();
      shadow_size = SIZE_RESET;
-@@ -966,6 +1127,7 @@
+@@ -966,6 +1160,7 @@
      shadow_occlusion = OCCLUSION_RESET;
      shadow_unreliable = UNRELIABLE_RESET;
      shadow_seed = SEED_RESET;
@@ -322,7 +374,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
      shadow_irq_enable = 32'h0;
    endfunction
  
-@@ -1030,12 +1192,15 @@
+@@ -1030,12 +1225,15 @@
        ADDR_ERROR: return 32'h0000_007F;
        ADDR_IRQ_STATUS: return 32'h0000_0007;
        ADDR_IRQ_ENABLE: return 32'h0000_0007;
@@ -338,7 +390,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
      return addr[1:0] == 2'b00 && addr <= ADDR_FRAMES;
    endfunction
  
-@@ -1059,6 +1224,7 @@
+@@ -1059,6 +1257,7 @@
        ADDR_UNRELIABLE: shadow_unreliable = data & 32'h0000_1FFF;
        ADDR_SEED: shadow_seed = data & 32'h0000_FFFF;
        ADDR_IRQ_ENABLE: shadow_irq_enable = data & 32'h0000_0007;
@@ -346,7 +398,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
        default: ;
      endcase
    endfunction
-@@ -1113,6 +1279,7 @@
+@@ -1113,6 +1312,7 @@
        ADDR_UNRELIABLE: expected = shadow_unreliable;
        ADDR_SEED: expected = shadow_seed;
        ADDR_IRQ_ENABLE: expected = shadow_irq_enable;
@@ -354,7 +406,16 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
        default: expected = 32'h0;
      endcase
      if (data !== (expected & read_mask(addr)))
-@@ -1162,6 +1329,7 @@
+@@ -1156,12 +1356,16 @@
+     apb_write(ADDR_OCCLUSION, {16'h0, set.occ_threshold, set.occ_penalty});
+     apb_write(ADDR_UNRELIABLE, {19'h0, set.unreliable});
+     apb_write(ADDR_SEED, {16'h0, set.seed});
++    commit_write_start = $realtime;
++    commit_writing = 1'b1;
+     start = $realtime;
+     apb_write(ADDR_COMMIT, 32'h1);
++    commit_writing = 1'b0;
+ 
      // a commit that presetn cut short may or may not have been made
      note($sformatf("commit written, completed %b", write_done));
      held_set = set;
@@ -362,7 +423,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
      commit_outstanding = 1'b1;
      commit_uncertain = !write_done;
      commit_done_time = $realtime;
-@@ -1784,6 +1952,7 @@
+@@ -1784,6 +1988,7 @@
      check_status();
      check_error(1'b0);
      judge_status_reads();
@@ -370,7 +431,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
      $display("words checked %0d, frames %0d, status checks %0d, clk cycles %0d", words_checked,
               frames_completed, status_checks, cycle);
      $display("BENCH PASS");
-@@ -2482,6 +2651,424 @@
+@@ -2482,6 +2687,762 @@
    endtask
  
    //--------------------------------------------------------------------
@@ -482,6 +543,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
 +  // CONTROL at the bus during frames: reset value, reserved bits, the
 +  // addresses around it, and then a set in use that follows the commits
 +  // alone. Each step acts in one frame and names the next frame's bit.
++  // A sweep of COMMIT writes around the end of a frame follows.
 +  localparam int CONTROL_FRAMES = 12;
 +  localparam int CONTROL_STEPS = 5;
 +
@@ -558,6 +620,340 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
 +      expect_temporal_off(k + 1, next_bit[step]);
 +    end
 +    wait_frames(CONTROL_FRAMES);
++    sweep_commit_landing();
++  endtask
++
++  // pan frame with the motion in its field's last column
++  function automatic void make_pan_edge(int k);
++    foreach (frames[k].field[i])
++      frames[k].field[i] = pan_edge_word(k, i);
++    content_kind[k] = CONTENT_PAN_EDGE;
++  endfunction
++
++  // More such frames behind those planned, each with room in the cycle
++  // limit. The frame before them may be resolved already, and then it did
++  // not send the field of the first.
++  function automatic int plan_pan_edge(int count, int width, int height);
++    int first;
++    first = frames.size();
++    for (int k = first; k < first + count; k++) begin
++      void'(plan_frame(width, height, CONTENT_FLAT, 1'b0));
++      make_pan(k);
++      make_pan_edge(k);
++      push_luma(k);
++    end
++    if (first > 0 && frame_resolved[first - 1])
++      push_field(first);
++    cycle_limit += count * 8000;
++    return first;
++  endfunction
++
++  // frame k modelled with a given set
++  function automatic frame model_frame(int k, set_t set);
++    frame f;
++    f = new(16);
++    f.set = set;
++    f.allocate();
++    f.prev = frames[k].prev;
++    f.next = frames[k].next;
++    f.field = frames[k].field;
++    f.compute((plan_rows[k] >= 0) ? plan_rows[k] : compute_rows);
++    return f;
++  endfunction
++
++  function automatic bit same_words(frame a, frame b);
++    foreach (a.words[i])
++      if (a.words[i] != b.words[i])
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // A set to commit over the old one: temporal_off flipped and the other
++  // fields drawn again until frame k tells apart the old set, the new one,
++  // and both mixes that take temporal_off from one and the rest from the
++  // other. A set taken in part then fails the word checks of frame k.
++  function automatic set_t set_apart(int k, set_t old);
++    set_t set;
++    set_t mix;
++    frame whole [2];
++    frame mixed [2];
++    bit apart;
++    whole[0] = model_frame(k, old);
++    for (int attempt = 0; attempt < 20; attempt++) begin
++      set = random_set(int'(old.width), int'(old.height));
++      set.temporal_off = !old.temporal_off;
++      whole[1] = model_frame(k, set);
++      mix = set;
++      mix.temporal_off = old.temporal_off;
++      mixed[0] = model_frame(k, mix);
++      mix = old;
++      mix.temporal_off = set.temporal_off;
++      mixed[1] = model_frame(k, mix);
++      apart = !same_words(whole[0], whole[1]);
++      for (int m = 0; m < 2; m++)
++        for (int w = 0; w < 2; w++)
++          if (same_words(mixed[m], whole[w]))
++            apart = 1'b0;
++      if (apart)
++        return set;
++    end
++    fail($sformatf("no set in 20 draws tells its mixes with the set in use apart in frame %0d", k));
++    return set;
++  endfunction
++
++  // last fully seen frame before k
++  function automatic int measured_frame(int k);
++    for (int j = k - 1; j >= 0; j--)
++      if (open_cycle[j] > 0 && last_word_cycle[j] > open_cycle[j])
++        return j;
++    return -1;
++  endfunction
++
++  // presetn across a take
++  localparam int TAKE_FIRST = -24;
++  localparam int TAKE_LAST = 80;
++  localparam int TAKE_OFFSETS = TAKE_LAST - TAKE_FIRST + 1;
++
++  bit pending_watch = 1'b0;
++  realtime pending_seen = -1.0e9;
++
++  // COMMIT polled from the last word to presetn
++  task automatic watch_pending(int k);
++    bit [31:0] data;
++    bit done;
++    wait (frame_done[k] || !pending_watch);
++    while (pending_watch) begin
++      apb_read(ADDR_COMMIT, data, done);
++      if (done && data[0] && apb_sample_time - last_word_time[k] > pending_seen)
++        pending_seen = apb_sample_time - last_word_time[k];
++    end
++  endtask
++
++  // Each step commits a set that flips temporal_off and changes the other
++  // fields, and asserts presetn at one clk cycle from the last word of the
++  // frame, counted at the output. Steps aim at the lowest offset not yet
++  // covered, so the sweep ends only when every offset has had its step.
++  // The sweep starts two pclk periods ahead of the last word, while a
++  // request that presetn clears may still be on its way to the clk side,
++  // and ends three pclk periods or more after the last COMMIT read that
++  // showed the commit pending.
++  task automatic sweep_presetn_take();
++    bit covered [TAKE_OFFSETS];
++    byte outcome [TAKE_OFFSETS];
++    string shown;
++    set_t old_set;
++    set_t new_set;
++    int first;
++    int k;
++    int measured;
++    int target;
++    int aim;
++    int drift;
++    int offset;
++    int steps;
++    int taken;
++    int ahead;
++    int dropped;
++    longint length;
++    longint at;
++
++    // The frames after the next one have not sent their field yet.
++    wait_frame_running();
++    first = opened_frame + 2;
++    for (k = first; k < frames.size(); k++)
++      make_pan_edge(k);
++    void'(plan_pan_edge(MAX_FRAMES - frames.size(), 4, 2));
++    wait (opened_frame >= first - 1);
++
++    // steps
++    foreach (covered[i]) begin
++      covered[i] = 1'b0;
++      outcome[i] = "-";
++    end
++    drift = 0;
++    steps = 0;
++    taken = 0;
++    ahead = 0;
++    dropped = 0;
++    forever begin
++      target = TAKE_FIRST;
++      while (target <= TAKE_LAST && covered[target - TAKE_FIRST])
++        target++;
++      if (target > TAKE_LAST)
++        break;
++      wait_frame_running();
++      k = opened_frame;
++      if (k + 3 >= MAX_FRAMES)
++        fail($sformatf("the presetn sweep ran out of frames before offset %0d", target));
++      old_set = opened_set[k];
++      new_set = set_apart(k + 1, old_set);
++      commit_control(new_set);
++
++      // presetn at the aimed cycle
++      aim = target - drift;
++      measured = measured_frame(k);
++      length = (measured >= 0) ? last_word_cycle[measured] - open_cycle[measured] : 0;
++      pending_watch = 1'b1;
++      fork
++        watch_pending(k);
++      join_none
++      while (length > 0 && cycle < open_cycle[k] + length + aim - 1)
++        @(posedge clk);
++      clk_phase();
++      at = cycle;
++      pending_watch = 1'b0;
++      pulse_presetn(PRESET_CYCLES);
++      check_register(ADDR_CONTROL);
++      check_register(ADDR_COMMIT);
++
++      // next frame with either set whole
++      wait (frame_done[k]);
++      offset = int'(at - last_word_cycle[k]);
++      drift = offset - aim;
++      wait (opened_frame > k && frame_resolved[k + 1]);
++      steps++;
++      if (opened_set[k + 1] == new_set) begin
++        taken++;
++        if (at < open_cycle[k + 1])
++          ahead++;
++      end else if (opened_set[k + 1] == old_set)
++        dropped++;
++      else
++        fail($sformatf("frame %0d after presetn at %0d clk cycles runs with neither the old set nor the new one",
++                       k + 1, offset));
++      note($sformatf("presetn %0d clk cycles from the last word of frame %0d: set %s", offset, k,
++                     (opened_set[k + 1] == new_set) ? "taken" : "dropped"));
++      if (offset >= TAKE_FIRST && offset <= TAKE_LAST) begin
++        covered[offset - TAKE_FIRST] = 1'b1;
++        outcome[offset - TAKE_FIRST] = (opened_set[k + 1] == new_set) ? "T" : "D";
++      end
++    end
++
++    // a later commit taken as usual
++    wait_frame_running();
++    k = opened_frame;
++    new_set = set_apart(k + 1, opened_set[k]);
++    commit_control(new_set);
++    expect_temporal_off(k + 1, new_set.temporal_off);
++    if (opened_set[k + 1] != new_set)
++      fail($sformatf("frame %0d does not run with the set committed after the presetn sweep", k + 1));
++
++    // outcomes and the reach of the sweep
++    shown = "";
++    foreach (outcome[i])
++      shown = {shown, string'(outcome[i])};
++    $display("presetn across the take: %0d taken whole (%0d with presetn ahead of the next tuser beat), %0d dropped over %0d offsets in %0d steps",
++             taken, ahead, dropped, TAKE_OFFSETS, steps);
++    $display("by offset from %0d to %0d clk cycles, T taken and D dropped: %s", TAKE_FIRST, TAKE_LAST, shown);
++    $display("COMMIT read pending up to %0.1f clk cycles after the last word", pending_seen / period_ns);
++    if (pending_seen < 0.0)
++      fail("COMMIT never read pending after the last word of a frame in the presetn sweep");
++    if (TAKE_LAST * period_ns < pending_seen + 3.0 * PCLK_NS)
++      fail($sformatf("the presetn sweep ends at %0d clk cycles, less than three pclk periods after COMMIT read pending",
++                     TAKE_LAST));
++  endtask
++
++  // COMMIT around a frame end
++  localparam int LAND_FIRST = -8;
++  localparam int LAND_LAST = 4;
++  localparam int LAND_OFFSETS = LAND_LAST - LAND_FIRST + 1;
++  localparam int LAND_FRAMES = 40;
++
++  // Each step commits a set that flips temporal_off and changes the other
++  // fields, so that the COMMIT write completes at a pclk edge in one pclk
++  // cycle of the window, counted from the last word of the frame at the
++  // output. The next frame runs with the old set or the new one, and the
++  // frame after it with the new one.
++  task automatic sweep_commit_landing();
++    bit covered [LAND_OFFSETS];
++    byte outcome [LAND_OFFSETS];
++    string shown;
++    set_t old_set;
++    set_t new_set;
++    int first;
++    int k;
++    int measured;
++    int target;
++    int offset;
++    int steps;
++    int newer;
++    int older;
++    realtime length;
++    realtime lead;
++    realtime start;
++    realtime landed;
++
++    first = plan_pan_edge(LAND_FRAMES, 4, 3);
++
++    // steps
++    foreach (covered[i]) begin
++      covered[i] = 1'b0;
++      outcome[i] = "-";
++    end
++
++    // A commit is eight transfers of four pclk cycles. Each step measures
++    // the time from its start to the edge at which COMMIT lands.
++    lead = 32.0 * PCLK_NS;
++    steps = 0;
++    newer = 0;
++    older = 0;
++    forever begin
++      target = LAND_FIRST;
++      while (target <= LAND_LAST && covered[target - LAND_FIRST])
++        target++;
++      if (target > LAND_LAST)
++        break;
++      wait (opened_frame >= 0 && unresolved == 0 && !commit_outstanding && !frame_done[opened_frame]
++            && frame_resolved[opened_frame]);
++      k = opened_frame;
++      if (k + 3 >= first + LAND_FRAMES)
++        fail($sformatf("the COMMIT sweep ran out of frames before offset %0d", target));
++      old_set = opened_set[k];
++      new_set = set_apart(k + 1, old_set);
++
++      // COMMIT write aimed at the target cycle
++      measured = measured_frame(k);
++      length = (measured >= 0) ? last_word_time[measured] - open_time[measured] : 0.0;
++      start = open_time[k] + length + target * PCLK_NS - lead;
++      while ($realtime < start)
++        @(posedge pclk);
++      start = $realtime;
++      commit_control(new_set);
++      landed = apb_sample_time + PCLK_NS;
++      lead = landed - start;
++      wait (frame_done[k]);
++      offset = int'($floor((landed - last_word_time[k]) / PCLK_NS));
++
++      // next frame with either set, then the new one
++      wait (opened_frame > k && frame_resolved[k + 1]);
++      steps++;
++      if (opened_set[k + 1] == new_set)
++        newer++;
++      else if (opened_set[k + 1] == old_set)
++        older++;
++      else
++        fail($sformatf("frame %0d after a COMMIT at %0d pclk cycles runs with neither the old set nor the new one",
++                       k + 1, offset));
++      if (offset >= LAND_FIRST && offset <= LAND_LAST) begin
++        covered[offset - LAND_FIRST] = 1'b1;
++        outcome[offset - LAND_FIRST] = (opened_set[k + 1] == new_set) ? "N" : "O";
++      end
++      note($sformatf("COMMIT %0d pclk cycles from the last word of frame %0d: next frame with the %s set", offset, k,
++                     (opened_set[k + 1] == new_set) ? "new" : "old"));
++      expect_temporal_off(k + 2, new_set.temporal_off);
++      if (opened_set[k + 2] != new_set)
++        fail($sformatf("frame %0d does not run with the set committed at %0d pclk cycles from the end of frame %0d",
++                       k + 2, offset, k));
++    end
++
++    // outcomes
++    shown = "";
++    foreach (outcome[i])
++      shown = {shown, string'(outcome[i])};
++    $display("COMMIT around the end of a frame: %0d with the new set next, %0d with the old set over %0d pclk offsets in %0d steps",
++             newer, older, LAND_OFFSETS, steps);
++    $display("by offset from %0d to %0d pclk cycles, N new and O old: %s", LAND_FIRST, LAND_LAST, shown);
++    wait_frames(first + LAND_FRAMES);
 +  endtask
 +
 +  // Each reset alone in mid-frame with the bit in use, with a commit
@@ -565,6 +961,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
 +  // kinds: 0 rst_n with no commit pending, 1 rst_n with a pending commit that
 +  // flips the bit, 2 presetn then a read of CONTROL, 3 presetn then a write
 +  // of CONTROL, 4 presetn with a pending commit that flips the bit, 5 both.
++  // The sweep of presetn across the take of a commit follows the steps.
 +  localparam int RESET_STEPS = 12;
 +  set_t reset_plan;
 +
@@ -670,6 +1067,8 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
 +      recover_foreign(set);
 +      wait_frames(frames_completed + 1);
 +    end
++
++    sweep_presetn_take();
 +
 +    // The sources stop after the next frame. ERROR is not judged, since an
 +    // event just ahead of rst_n may be lost.
@@ -795,7 +1194,7 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
  
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -2531,6 +3118,7 @@
+@@ -2531,6 +3492,7 @@
        "malformed": begin cycle_limit = 100000; run_malformed(); end
        "apb": begin cycle_limit = 100000; run_apb(); end
        "resets": begin cycle_limit = 600000; run_resets(); end
