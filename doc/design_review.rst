@@ -383,7 +383,7 @@ change. The faults it showed:
      - The plan's row "data of ``held[93]`` and of ``in_use[93]`` with ``rst_n``" read as a reset of ``held[93]``, which would take a pending set with ``temporal_off`` 0 and the other fields new.
      - medium
      - ``held[93]`` has no reset, like the rest of the held set; only ``in_use[93]`` clears on ``rst_n``. The row is reworded.
-     - ``+test=control_resets`` (each reset alone with a commit pending), the equivalence check
+     - ``+test=control_resets`` (each reset alone with a commit pending, and ``presetn`` at each ``clk`` cycle across the take of a commit that changes the bit and the other fields), the equivalence check
    * - E2-5
      - No run writes CONTROL or scores a frame with the bit set.
      - medium
