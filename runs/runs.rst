@@ -444,6 +444,39 @@ the commit named.
      - 54,133
      - 8,886.1
      - ``017-eco2.rst``
+   * - 39
+     - 133d00b (release 2.0)
+     - ``--release`` on ``mvr`` and ``mvr_4k144`` from commit 6222c28, run 38's database
+     - +24.5 (+147.1 at 841.7)
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,109
+     - 8,883.0
+     - ``018-eco2-sweeps.rst``
+   * - 40
+     - 3587ff4 (ECO 2)
+     - whole sign-off of ``mvr_eco2`` and ``mvr_eco2_4k144`` after the bench's sweeps, run 38's database
+     - +21.4 (+149.5 at 841.7)
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,133
+     - 8,886.1
+     - ``018-eco2-sweeps.rst``
+   * - 41
+     - 3587ff4 (ECO 2)
+     - ``--release`` on ``mvr_eco2`` from commit 0681360, run 38's database
+     - +149.5 at 841.7
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,133
+     - 8,886.1
+     - ``018-eco2-sweeps.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
@@ -462,5 +495,7 @@ are in ``009-virus-and-views.rst``. From run 28 on, timing is at 701.4 ps;
 runs 29 and 30 take setup from ``make timing-report`` on the flow's own
 netlist and parasitics and hold from the flow's report. Runs 36 to 38 are ECO 2 on run 35's database; their WNS is sign-off's at
 701.4 ps, whose port-budget reference register the ECO changed
-(``017-eco2.rst``). From run 12 on, the RTL carries the
+(``017-eco2.rst``). Runs 39 to 41 are whole sign-off runs on run 38's
+build at later commits, with the same databases; run 40 renewed the ECO's
+rows of ``signoff.csv`` with equal figures (``018-eco2-sweeps.rst``). From run 12 on, the RTL carries the
 assertions beside the SRAM clock gates, which leave the netlist unchanged.

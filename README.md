@@ -38,35 +38,45 @@ applies the ECO and judges all four configurations.
 One `make signoff` from a clean clone of commit 133d00b with an empty build
 folder (run 38, runs/017-eco2.rst) rebuilt release 2.0 byte for byte, applied
 the ECO and gave **SIGNOFF PASS** on `mvr`, `mvr_4k144` and `mvr_eco2`
-(841.7 ps, 29 passed), and **SIGNOFF FAIL** on `mvr_eco2_4k144` (701.4 ps)
-on one goal only, setup at SS, with every own check passing on both
-databases. That goal is a measurement of sign-off's port-budget reference
-register, which the ECO's new clock sinks changed: timed against release
-2.0's reference registers, every path keeps its slack (`make
-check-reference-slack`, 24.5 ps as release 2.0). It stands in `tb/pending`
-as a `tool:` row, so a whole run would now end OPEN. On that build,
-`signoff run signoff/mvr_eco2.toml --release` from commit f1a3b95 (which
-adds documents and run 38's `runs/signoff.csv`) gave **SIGNOFF PASS** (30
-passed, lock and record included); `--release` was not run on the other
-three configurations. Every figure below is run 38's unless the row says
-otherwise; release 2.0's figures are in its section below.
+(841.7 ps), and **SIGNOFF FAIL** on `mvr_eco2_4k144` (701.4 ps) on one goal
+only, setup at SS, with every own check passing on both databases. On that
+build, `signoff run --release` gave **SIGNOFF PASS** on `mvr` and
+`mvr_4k144` from commit 6222c28 (run 39, 29 passed each) and on `mvr_eco2`
+from commit 0681360 (run 41, 30 passed). The bench then gained sweeps of
+`presetn` across the take of a pending commit and of COMMIT around a frame
+end, and whole sign-off runs of both ECO configurations on the same build
+at commit 3587ff4 (run 40, runs/018-eco2-sweeps.rst) gave **SIGNOFF PASS** on `mvr_eco2` (29 passed) and **SIGNOFF OPEN** on `mvr_eco2_4k144` (28 passed, open: the same goal at 21.4 ps).
+
+The open goal is a measurement of sign-off's port-budget reference
+register. Sign-off counts every port budget from the one register nearest
+the mean clock arrival, and the registers nearest the mean lie thousandths
+of a picosecond apart with late arrivals up to 4.2 ps apart (`make
+mean-arrival`). The ECO's one new `clk` register moved the mean by 0.0008 ps,
+sign-off took another register, and every port path read 3.2 ps worse with
+no path changed. Timed against release 2.0's reference registers, every
+path keeps its slack (`make check-reference-slack`, 24.5 ps as release
+2.0), which stands in for the goal in a `tool:` row in `tb/pending`, so a
+whole run ends OPEN and `--release` fails on `mvr_eco2_4k144`. Every figure
+below is run 38's unless the row says otherwise; release 2.0's figures are
+in its section below.
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
 |---|---|---|---|---|---|
-| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers (run 38's build, check at commit 74c4199) | +149.5 ps (release 2.0 +147.1); +147.1 ps against release 2.0's reference registers | sign-off slack and goals; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
+| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps in runs 38 and 40 (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers (run 38's build, check at commit 74c4199) | +149.5 ps (release 2.0 +147.1); +147.1 ps against release 2.0's reference registers | sign-off slack and goals; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
 | hold, both modes, `scan_en` timed | not negative at SS and FF | +14.9 ps SS, +2.9 ps FF | the same | sign-off slack and goals | closed |
 | main-clock skew | `clock_skew_ns` at most 72 ps; spread at most 72 ps at each corner | 41.7 ps; 48.3 / 32.7 / 25.4 ps at SS / TT / FF | the same tree | sign-off clocks, `make check-skew` on the ECO database | closed |
 | throughput | at most 256 cycles a vector | 205 with `temporal_off` clear and set | the same | bench `cycles_per_vector` | closed |
+| resets and commits across the crossing | each reset alone at its minimum length in each cycle of a transfer between clocks | both runs pass in sign-off's bench at 701.4 ps | `presetn` at each of 105 `clk` cycles across a commit's take: 89 sets taken whole, 16 dropped, none mixed; COMMIT in each of 13 `pclk` cycles around a frame end: old or new set whole (four-state simulator, 841.7 ps) | bench `+test=control_resets +seed=8`, `+test=control +seed=7` (run 40) | closed |
 | power at the virus, SS | at most 1% over release 2.0: 62.88 mW, 52.36 mW | 62.256 mW (release 2.0 62.256) | 51.846 mW (51.845) | sign-off power | closed |
 | static IR at 1.25 times the virus | 3% a rail (2.4% at the virus) | 1.82% VSS, 1.31% VDD, as release 2.0 | 1.52%, 1.09% | sign-off ir | closed |
 | ECO cells | `cells_moved` 0, `cells_added` at most 300 (plan: about 30) | 24 added, 0 removed, resized or moved, 65 nets rerouted | the same | sign-off frozen | closed |
 | logic | equal to the synthesis of the patched RTL | equivalence and RTL check passed | the same | sign-off equiv, rtl | closed |
 | scan | every chain shifts, new flops on chains of their own clock | 17 chains pass, chain 9 750 flops, chain 16 263 | the same | `make check-scan` on the ECO database | closed |
 | reset, views, hand-off SDC, workload power, SLVT, floorplan | the own checks | all pass on the ECO database; SLVT 5.68% of 54,133 cells; workload cells 15.066 mW | the same | `make pending` with the ECO's settings | closed |
-| mutants, coverage | survivors get better tests | 29 of 30 killed, 99.66% lines, 98.32% branches | the same | sign-off mutants, coverage | closed |
+| mutants, coverage | survivors get better tests | 29 of 30 killed, 99.66% lines, 98.32% branches, in runs 38 and 40 (the survivor is release 2.0's row `mutant_read_valid_reset`) | the same | sign-off mutants, coverage | closed |
 | cell area | | 8,886.1 um2 (release 2.0 8,883.0) | the same | sign-off placement | |
 | locked bench on the patched RTL | every run passes | six of seven; `+test=apb` fails at its read of 0x030, which release 2.1 maps | the same | the simulator | open, row in `tb/pending` |
-| `signoff run --release` on all four configurations | SIGNOFF PASS | not run | PASS on `mvr_eco2` (f1a3b95); `mvr` not run | sign-off | open |
+| `signoff run --release` on all four configurations | SIGNOFF PASS | `mvr_4k144` PASS (run 39, 6222c28); `mvr_eco2_4k144` not run, since its goal is open | `mvr` PASS (run 39, 6222c28); `mvr_eco2` PASS (run 41, 0681360) | sign-off | open for `mvr_eco2_4k144` |
 
 ### Release 2.0
 
@@ -208,6 +218,7 @@ Other targets:
 | `make eco2-sources`, `make eco2-synth`, `make eco2` | ECO 2: the patched copies of `rtl/` and `tb/` in `build/eco2/src`, their synthesis, and the ECO on release 2.0's routed database (flow variant `eco2`) |
 | `make eco2-views`, `make eco2-check-NAME`, `make eco2-picture` | the hand-off views of the ECO database in `build/mvr/views_eco2/`, one own check on it (such as `eco2-check-scan`), and the picture with the ECO's cells marked |
 | `make check-reference-slack` | setup of release 2.0's and the ECO's sign-off netlists against release 2.0's port-budget reference registers |
+| `make mean-arrival MEAN_RUN=...` | the registers nearest the mean arrival of `clk` at SS in a sign-off run, with their early and late arrivals and the one that sign-off takes as the port budgets' reference |
 | `make signoff` | the whole level from a clean checkout: release 2.0 to GDS, ECO 2 on it and the ECO's views, then `signoff run` on `signoff/mvr.toml`, `mvr_4k144.toml`, `mvr_eco2.toml` and `mvr_eco2_4k144.toml` one after the other, the layout checks on release 2.0's database and every own check on the ECO's (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 The power-virus stimulus is the bench run `+test=virus` of
