@@ -39,13 +39,15 @@ One `make signoff` from a clean clone of commit 133d00b with an empty build
 folder (run 38, runs/017-eco2.rst) rebuilt release 2.0 byte for byte, applied
 the ECO and gave **SIGNOFF PASS** on `mvr`, `mvr_4k144` and `mvr_eco2`
 (841.7 ps), and **SIGNOFF FAIL** on `mvr_eco2_4k144` (701.4 ps) on one goal
-only, setup at SS, with every own check passing on both databases. On that
-build, `signoff run --release` gave **SIGNOFF PASS** on `mvr` and
-`mvr_4k144` from commit 6222c28 (run 39, 29 passed each) and on `mvr_eco2`
-from commit 0681360 (run 41, 30 passed). The bench then gained sweeps of
-`presetn` across the take of a pending commit and of COMMIT around a frame
-end, and whole sign-off runs of both ECO configurations on the same build
-at commit 3587ff4 (run 40, runs/018-eco2-sweeps.rst) gave **SIGNOFF PASS** on `mvr_eco2` (29 passed) and **SIGNOFF OPEN** on `mvr_eco2_4k144` (28 passed, open: the same goal at 21.4 ps).
+only, setup at SS, with every own check passing on both databases. The
+bench then gained sweeps of `presetn` across the take of a pending commit
+and of COMMIT around a frame end. Whole sign-off runs of both ECO
+configurations on the same build at commit 3587ff4 (run 40,
+runs/018-eco2-sweeps.rst) gave **SIGNOFF PASS** on `mvr_eco2` (29 passed)
+and **SIGNOFF OPEN** on `mvr_eco2_4k144` (28 passed, open: the same goal at
+21.4 ps). On that build, `signoff run --release` gave **SIGNOFF PASS** on
+`mvr` and `mvr_4k144` from commit 6222c28 (run 39, 29 passed each) and on
+`mvr_eco2` from commit 0681360 (run 41, 30 passed).
 
 The open goal is a measurement of sign-off's port-budget reference
 register. Sign-off counts every port budget from the one register nearest
