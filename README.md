@@ -198,7 +198,7 @@ on. The 4K144 configuration's lock and design description are checked as
 well, and that the descriptions are current (`make check-designs`), and
 for ECO 2 that both patches apply, its lock holds at both rates and the
 patched bench passes on the patched RTL. On a
-clean clone of commit 12769ea with an empty HOME it passed in 30 minutes on
+clean clone of commit 0681360 with an empty HOME it passed in 32 minutes on
 4 cores (`CI_JOBS=4`), beside a sign-off run.
 Other targets:
 
