@@ -4,7 +4,11 @@ Runs 39 to 41: release bars, the bench's sweeps, the setup goal again
 These runs follow run 38 (``017-eco2.rst``) on its build, a clean clone
 with ``build`` linked to an empty folder at commit 133d00b. Release 2.0's
 database and the ECO's are byte for byte run 38's in all of them, since
-neither the flow, the ECO stage nor their inputs changed.
+neither the flow, the ECO stage nor their inputs changed, so the layout is
+the one drawn in ``017-eco2-cells.png``:
+
+.. image:: 017-eco2-cells.png
+   :alt: The ECO's 24 cells as black dots over the routed block, coloured by unit
 
 Run 39: release bars on release 2.0's configurations
 ----------------------------------------------------

@@ -53,15 +53,16 @@ dict for {pin corners} $pins {
   set middle [lindex [dict values $corners] 0]
   lappend ranked [list [expr {abs($middle - $mean)}] [get_full_name $pin] $middle $early $late]
 }
-if {[llength $ranked] < 10} {
-  error "mean_arrival: only [llength $ranked] registers with a rising clk"
+set count [setting MEAN_COUNT]
+if {[llength $ranked] < $count} {
+  error "mean_arrival: only [llength $ranked] registers with a rising clk, fewer than $count"
 }
 
 # Report
 puts [format "MEAN ARRIVAL clk %s ps over %d registers, sign-off's register %s" \
   [ps $mean] [dict size $pins] $chosen]
 puts [format "%10s %10s %10s %10s  %s" "off" "middle" "early" "late" "register"]
-foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {[setting MEAN_COUNT] - 1}]] {
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
   lassign $entry off label middle early late
   puts [format "%10s %10s %10s %10s  %s" [ps $off] [ps $middle] [ps $early] [ps $late] $label]
 }
