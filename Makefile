@@ -80,8 +80,9 @@ early: $(PLACED_DEF)
 # The flow builds release 2.0 to GDS, ECO 2 runs on its routed database, and
 # the hand-off views come from the ECO database. Sign-off judges release 2.0
 # at both rates on its own database, then ECO 2 at both rates, one run at a
-# time. The own checks run on both databases whatever sign-off says, and
-# their misses go to pending. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# time. The own checks run on both databases whatever sign-off says. The
+# target fails if a sign-off run fails or if an own check fails without its
+# row in the pending list. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # once the figures have moved.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS = $(CONFIG):full $(CONFIG_4K144):full_4k144 $(CONFIG_ECO2):eco2 $(CONFIG_ECO2_4K144):eco2_4k144
@@ -91,8 +92,8 @@ signoff: $(FINAL_DEF) eco2 eco2-synth
 	status=0; \
 	  $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF) run $(firstword $(subst :, ,$(run))) -j $(JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(lastword $(subst :, ,$(run))) || status=1;) \
-	  $(MAKE) --no-print-directory pending OWN_CHECKS='$(OWN_CHECKS_LAYOUT)' CHECKS_DIR=$(CHECKS_DIR)/base; \
-	  $(MAKE) --no-print-directory pending $(ECO2_VARS) OWN_CHECKS='$(OWN_CHECKS) reference-slack:reference_setup_slack'; \
+	  $(MAKE) --no-print-directory pending OWN_CHECKS='$(OWN_CHECKS_LAYOUT)' CHECKS_DIR=$(CHECKS_DIR)/base || status=1; \
+	  $(MAKE) --no-print-directory pending $(ECO2_VARS) OWN_CHECKS='$(OWN_CHECKS) reference-slack:reference_setup_slack' || status=1; \
 	  test $$status -eq 0
 
 # Design descriptions of the other configurations: design.json with the main
@@ -304,10 +305,11 @@ checks: check-reset check-reset-netlist check-scan check-cells check-skew check-
 
 selftests: check-designs-selftest check-floorplan-selftest check-floorplan-wire-selftest check-reset-selftest check-scan-selftest check-cells-selftest check-skew-selftest \
   check-views-selftest check-lanes-selftest check-random-start-selftest check-handoff-sdc-selftest check-power-workload-selftest \
-  check-reference-slack-selftest
+  check-reference-slack-selftest check-pending-selftest
 
-# Rows for signoff/pending, one for each own check that fails, keyed by the
-# check's name and carrying its figure
+# Own checks with their keys in the pending list; a failed check prints its
+# row, and fails the target unless a pending list already has that key with
+# a reason
 OWN_CHECKS = reset:four_state_reset reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed lanes:lane_count random-start:random_start views:hand_off_views \
   handoff-sdc:hand_off_sdc power-workload:power_workload
 
@@ -315,21 +317,43 @@ OWN_CHECKS = reset:four_state_reset reset-netlist:four_state_reset_netlist scan:
 # beside the ECO's
 OWN_CHECKS_LAYOUT = reset-netlist:four_state_reset_netlist scan:scan_shift cells:slvt_share skew:main_clock_skew floorplan-routed:floorplan_routed
 
+PENDING_LISTS ?= $(wildcard tb/pending signoff/pending)
+
 pending:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/pending
-	@for pair in $(OWN_CHECKS); do \
-	  check=$${pair%%:*}; key=$${pair#*:}; \
+	@status=0; \
+	for pair in $(OWN_CHECKS); do \
+	  check=$${pair%%:*}; key=$(PENDING_PREFIX)$${pair#*:}; \
 	  if $(MAKE) --no-print-directory -j3 check-$$check > $(CHECKS_DIR)/$$check.out 2>&1; then \
 	    echo "pass $$key"; \
 	  else \
 	    echo "fail $$key"; \
 	    summary=$$(grep -E '(CHECK|SHARE|SKEW|SDC|SLACK) FAIL|^FAIL' $(CHECKS_DIR)/$$check.out | head -3 | \
 	      sed -E 's/^ERROR: [^ ]+ //; s/^(RESET CHECK|SCAN CHECK|SLVT SHARE|CLOCK SKEW|HANDOFF SDC|POWER CHECK|REFERENCE SLACK) FAIL:? //; s/^FAIL //' | paste -sd ';' -); \
-	    printf '%-20s %s\n' "$(PENDING_PREFIX)$$key" "$${summary:-did not run, see $(CHECKS_DIR)/$$check.out}" >> $(CHECKS_DIR)/pending; \
+	    printf '%-20s %s\n' "$$key" "$${summary:-did not run, see $(CHECKS_DIR)/$$check.out}" >> $(CHECKS_DIR)/pending; \
+	    if ! awk -v key="$$key" '$$1 == key && NF > 1 { found = 1 } END { exit !found }' $(PENDING_LISTS) /dev/null; then \
+	      echo "fail $$key has no row with a reason in the pending list ($(or $(PENDING_LISTS),none found))"; status=1; \
+	    fi; \
 	  fi; \
-	done
-	@test ! -s $(CHECKS_DIR)/pending || { echo "rows for signoff/pending in $(CHECKS_DIR)/pending:"; cat $(CHECKS_DIR)/pending; }
+	done; \
+	if [ -s $(CHECKS_DIR)/pending ]; then echo "rows for the pending list in $(CHECKS_DIR)/pending:"; cat $(CHECKS_DIR)/pending; fi; \
+	exit $$status
+
+# A check that cannot run, with no row, with a row that gives no reason and
+# with a row and its reason
+PENDING_SELFTEST_DIR = $(CHECKS_DIR)/pending_selftest
+
+.PHONY: check-pending-selftest
+check-pending-selftest:
+	@if $(MAKE) --no-print-directory -s pending OWN_CHECKS='nosuch:demo_key' CHECKS_DIR=$(PENDING_SELFTEST_DIR) > /dev/null 2>&1; then \
+	  echo "pending passed a failed check without its row"; exit 1; fi
+	@if $(MAKE) --no-print-directory -s pending OWN_CHECKS='nosuch:demo_key' CHECKS_DIR=$(PENDING_SELFTEST_DIR) \
+	  PENDING_LISTS=tests/cases/pending_no_reason > /dev/null 2>&1; then \
+	  echo "pending passed a failed check whose row gives no reason"; exit 1; fi
+	@$(MAKE) --no-print-directory -s pending OWN_CHECKS='nosuch:demo_key' CHECKS_DIR=$(PENDING_SELFTEST_DIR) \
+	  PENDING_LISTS=tests/cases/pending_with_reason > /dev/null 2>&1 || { echo "pending failed a check that has its row"; exit 1; }
+	@echo "pending fails a check without its row or reason, and passes one with both"
 
 clean:
 	rm -rf $(BUILD)/mvr $(BUILD)/signoff $(BUILD)/checks
