@@ -11,7 +11,15 @@ diff -ruN a/rtl/mvr_apb_regs.sv b/rtl/mvr_apb_regs.sv
  module mvr_apb_regs (
    // APB side
    input  logic        pclk,
-@@ -382,10 +383,16 @@
+@@ -134,6 +135,7 @@
+   logic        status_req_sync;
+   logic        status_req_seen;
+   logic        status_capture;
++  logic        status_live;
+ 
+   // clk registers
+   logic        config_req_sync;
+@@ -382,19 +384,29 @@
  
    // The synchronized request is the acknowledge. The data stay held until
    // the clk side has seen it fall, which is well after the capture below.
@@ -20,10 +28,10 @@ diff -ruN a/rtl/mvr_apb_regs.sv b/rtl/mvr_apb_regs.sv
 -    .d   (status_req),
 -    .q   (status_req_sync)
 +  // While presetn holds the capture off, the synchronized request may rise
-+  // but not fall, so a snapshot that arrives then, or that arrived in the
-+  // cycle before the assertion, waits for the release and is captured at its
-+  // first edge, and the clk side sends nothing new meanwhile: its events
-+  // gather until that snapshot's handshake ends.
++  // but not fall. A snapshot that arrives then, or that arrived in the cycle
++  // before the assertion, waits for the release and is captured at its first
++  // edge, and the clk side sends nothing new meanwhile, so its events gather
++  // for the next one.
 +  mvr_sync_hold u_status_req_sync (
 +    .clk  (pclk),
 +    .hold (!presetn),
@@ -32,16 +40,42 @@ diff -ruN a/rtl/mvr_apb_regs.sv b/rtl/mvr_apb_regs.sv
    );
  
    assign status_capture = status_req_sync && !status_req_seen;
-@@ -512,8 +519,12 @@
+   assign error_clear = (write && !refused && (word == ADDR_ERROR)) ? pwdata[6:0] : 7'd0;
+   assign irq_clear = (write && !refused && (word == ADDR_IRQ_STATUS)) ? pwdata[2:0] : 3'd0;
+ 
++  // The first capture after presetn sets events only. Its state may come
++  // from a request held since power-up, and STATUS and FRAMES stay 0 until
++  // the next snapshot lands.
+   always_ff @(posedge pclk) begin
+     if (!presetn) begin
+       status_req_seen <= 1'b0;
++      status_live <= 1'b0;
+       status_reg <= '0;
+       frames_reg <= '0;
+       error_reg <= '0;
+@@ -403,7 +415,8 @@
+       irq <= 1'b0;
+     end else begin
+       status_req_seen <= status_req_sync;
+-      if (status_capture) begin
++      status_live <= 1'b1;
++      if (status_capture && status_live) begin
+         status_reg <= {status_held.busy, status_held.set};
+         frames_reg <= status_held.frames;
+       end
+@@ -512,8 +525,15 @@
      end
    end
  
-+  // The snapshot clears on rst_n, so that a request held high through a
-+  // presetn from power-up delivers a cleared snapshot.
++  // The events of the snapshot clear on rst_n, so that a request held high
++  // through presetn from power-up delivers none. Its state stays, because a
++  // snapshot in flight at an rst_n assertion must still land as it was sent.
    always_ff @(posedge clk) begin
 -    if (status_send) begin
 +    if (!rst_n) begin
-+      status_held <= '0;
++      status_held.error <= '0;
++      status_held.taken <= 1'b0;
++      status_held.done <= 1'b0;
 +    end else if (status_send) begin
        status_held.busy <= frame_busy;
        status_held.set <= set_next;
