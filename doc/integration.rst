@@ -469,13 +469,13 @@ cycles, or at least 72 beats per 256 cycles on average (2.376 GB/s and
 2.673 GB/s of eight-byte beats at 1.188 GHz, 2.851 GB/s and 3.208 GB/s at
 1.4256 GHz). The field and vector streams
 must keep up as well. This is the bound of the interface specification
-(Function, Throughput).
+(Function, Throughput), which also says how a beat that the block does not
+take is counted.
 
 A fetch that offers exactly 64 beats per 256 cycles at random times does not
-meet it. In the four-state simulator on the RTL of commit 4fc6828 such a
-source gave 261 to 264 cycles a vector inside a row of W = 240 (row
-``bench_slow_source_edge`` of ``tb/pending``), because the window can bank at
-most one strip ahead. The testbench does not run this case.
+meet the bound. The specification gives the rate of such a fetch when it
+loses the offers that fall while ``tready`` is low. The testbench does not run
+this case (row ``bench_slow_source_edge`` of ``tb/pending``).
 
 Resets
 ------

@@ -177,8 +177,9 @@ A frame ends in the ``clk`` cycle in which its last vector word is formed.
 That word shows on ``vec_tvalid`` in the next cycle, or later if it has to
 wait behind an earlier word that ``vec_tready`` holds, because the output
 holds two words. The boundary follows at once: the pending set, if any, is
-taken and the next frame opens within 3 ``clk`` cycles of the end. STATUS.busy
-is therefore low for only a few cycles between frames.
+taken and the next frame opens, with every ``tready`` high, from the third
+``clk`` edge after the end. STATUS.busy is therefore low for only a few cycles
+between frames.
 
 An open stream waits for its ``tuser`` beat. Beats that arrive before it are
 accepted and dropped, and set ``ERROR.dropped``. The ``tuser`` beat is the
@@ -208,7 +209,7 @@ Resets).
    * - ``tuser`` high on a beat other than the first of a frame
      - the beat is taken as data, and that stream's tuser bit of ``ERROR`` is set
    * - beats before the ``tuser`` beat of an open stream
-     - dropped, ``ERROR.dropped`` set
+     - dropped, ``ERROR.dropped`` set, whatever ``tlast`` holds
 
 Function
 --------
@@ -446,14 +447,17 @@ from its first strip beat accepted to its last vector sent, 256 cycles a
 vector, the row-start preload included. The testbench measures this as
 ``cycles_per_vector``.
 
-A slower luma source holds the same rate inside a row, 256 cycles a vector
-from the row's first vector to its last, as long as each luma source offers
-at least 64 beats in every window of 256 cycles, or at least 72 beats per 256
-cycles on average, and the field and vector streams keep up. The order of
-the two luma streams is free within that: one may run a strip ahead of the
-other, or they may alternate beats. A source that offers exactly 64 beats per
-256 cycles at random times averages slightly more than 256 cycles a vector,
-because the window can bank at most one strip ahead.
+A slower luma source holds the same rate inside a row, at most (W - 1) x 256
+cycles from the row's first vector to its last, as long as each luma source
+offers at least 64 beats in every window of 256 cycles, or at least 72 beats
+per 256 cycles on average, and the field and vector streams keep up. The
+bound counts a beat that the block does not take as offered until it moves,
+so the source keeps what it could not deliver. The order of the two luma
+streams is free within that: one may run a strip ahead of the other, or they
+may alternate beats. A source that offers exactly 64 beats per 256 cycles at
+random times and loses the offers that fall while ``tready`` is low averages
+slightly more than 256 cycles a vector, because the window can bank at most
+one strip ahead.
 
 Registers
 ---------
@@ -465,7 +469,8 @@ table, a write to a read-only register, or a write with a value out of range
 completes with ``pslverr`` high, reads 0, and changes nothing. Bits outside a
 register's fields are ignored on a write and read as 0, so only a field value
 outside its stated range makes a write out of range. A write to COMMIT with
-bit 0 low completes normally and does nothing.
+bit 0 low completes normally and does nothing. A transfer that ``presetn``
+cuts short has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +513,7 @@ bit 0 low completes normally and does nothing.
    * - 0x018
      - COMMIT
      - RW
-     - write 1 to bit 0 to commit; reads bit 0 high while the commit is pending
+     - write 1 to bit 0 to commit; reads bit 0 high while the commit is pending, and reads 0 within one crossing time of the frame opening that takes the set
      - 0
    * - 0x01C
      - STATUS
@@ -549,6 +554,9 @@ they are at the write into a held set, which the ``clk`` side takes whole at
 the next frame boundary (see Frames and register sets). A write to CONTROL
 therefore acts on the frames after the next commit is taken, like a write to
 any other register of the set.
+A commit that completes at least one crossing time (see Status reads) before
+a frame ends is taken at the boundary after that frame, a later one there or
+at the next.
 
 Release 2.0 has no CONTROL register. There an access to 0x030 completes with
 ``pslverr`` high and reads 0, as for any address outside the table, while in
@@ -575,9 +583,11 @@ with or without that frame, and a read 90 ns after it must count it.
 The resets change this as follows:
 
 * No transfer starts while ``rst_n`` is asserted, so reads during ``rst_n``
-  return the state from before its assertion. The state after the release
-  (FRAMES 0, STATUS.set 0, or 1 once a pending set is taken at the first
-  boundary, and STATUS.busy high once the frame opens) shows within one
+  return the last state that landed, which can be up to one crossing time
+  older than the assertion, or from before an earlier assertion if ``rst_n``
+  comes again within one crossing time of its release. The state after the
+  release (FRAMES 0, STATUS.set 0, or 1 once a pending set is taken at the
+  first boundary, and STATUS.busy high once the frame opens) shows within one
   crossing time of the release. An ERROR or IRQ_STATUS event less than one
   crossing time before the assertion of ``rst_n`` may be lost.
 * ``presetn`` clears STATUS and FRAMES. They read 0 until the first transfer
@@ -640,7 +650,8 @@ SEED and CONTROL, whatever the programmed registers hold.
 
 The first transfer after a reset can come in the first cycle after its
 release: on ``pclk`` a setup phase, on ``clk`` a ``tuser`` beat once the
-stream has opened, which takes 4 ``clk`` cycles or fewer after the release.
+stream has opened. Every ``tready`` is high after the fourth ``clk`` edge at
+which ``rst_n`` is sampled high.
 
 After ``rst_n`` alone, all three sources must restart at the first beat of
 the same frame, because the block drops every beat before each stream's
