@@ -11,14 +11,14 @@ export MVR_CLK_PERIOD ?= $(PERIOD_4K144)
 rate_period = $(if $(filter 4k144,$(1)),$(PERIOD_4K144),$(PERIOD_4K120))
 CONFIG := signoff/mvr.toml
 CONFIG_4K144 := signoff/mvr_4k144.toml
-CONFIG_ECO2 := signoff/mvr_eco2.toml
-CONFIG_ECO2_4K144 := signoff/mvr_eco2_4k144.toml
+CONFIG_ECO3 := signoff/mvr_eco3.toml
+CONFIG_ECO3_4K144 := signoff/mvr_eco3_4k144.toml
 SIGNOFF ?= signoff
 JOBS ?= 4
 CHECKS_DIR ?= $(abspath $(BUILD))/checks
 export TMPDIR ?= /tmp
 
-.PHONY: all ci signoff signoff-ci signoff-ci-4k144 signoff-ci-eco2 signoff-ci-eco2-4k144 early checks selftests pending clean
+.PHONY: all ci signoff signoff-ci signoff-ci-4k144 signoff-ci-eco3 signoff-ci-eco3-4k144 early checks selftests pending clean
 .PHONY: check-cells check-cells-selftest check-skew check-skew-selftest check-lanes check-lanes-selftest
 .PHONY: check-floorplan check-floorplan-routed check-floorplan-selftest check-floorplan-wire-selftest
 .PHONY: check-views check-views-selftest virus-figures
@@ -26,7 +26,7 @@ export TMPDIR ?= /tmp
 all: place
 
 # Sources of the project's own simulations: release 2.0's RTL and bench,
-# unless ECO 2's patched copies are given (see eco/eco2.mk)
+# unless ECO 3's patched copies are given (see eco/eco3.mk)
 SIM_RTL_FILES ?= $(RTL_FILES)
 TB_DIR ?= tb
 BENCH_DESIGN ?= design.json
@@ -36,8 +36,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 
-# ECO 2 on release 2.0
-include eco/eco2.mk
+# ECO 3 on release 2.0
+include eco/eco3.mk
 
 FINAL_DEF ?= $(HANDOFF_FINAL)/mvr.def
 FINAL_NETLIST ?= $(HANDOFF_FINAL)/mvr.v
@@ -55,7 +55,7 @@ include flow/power.mk
 # the RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: signoff-ci signoff-ci-4k144 signoff-ci-eco2 signoff-ci-eco2-4k144 check-designs ci-flow early check-floorplan selftests
+ci: signoff-ci signoff-ci-4k144 signoff-ci-eco3 signoff-ci-eco3-4k144 check-designs ci-flow early check-floorplan selftests
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
@@ -65,48 +65,48 @@ signoff-ci:
 signoff-ci-4k144:
 	$(SIGNOFF) run $(CONFIG_4K144) --only lock,design --out $(BUILD)/signoff/ci_4k144
 
-# ECO 2: the patches apply to copies of rtl/ and tb/, the lock holds at both
+# ECO 3: the patches apply to copies of rtl/ and tb/, the lock holds at both
 # rates, and the patched bench passes on the patched RTL.
-signoff-ci-eco2: eco2-sources
-	$(SIGNOFF) run $(CONFIG_ECO2) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco2
+signoff-ci-eco3: eco3-sources
+	$(SIGNOFF) run $(CONFIG_ECO3) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco3
 
-signoff-ci-eco2-4k144: eco2-sources
-	$(SIGNOFF) run $(CONFIG_ECO2_4K144) --only lock,design --out $(BUILD)/signoff/ci_eco2_4k144
+signoff-ci-eco3-4k144: eco3-sources
+	$(SIGNOFF) run $(CONFIG_ECO3_4K144) --only lock,design --out $(BUILD)/signoff/ci_eco3_4k144
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Whole sign-off from a clean checkout, outside CI
-# The flow builds release 2.0 to GDS, ECO 2 runs on its routed database, and
+# The flow builds release 2.0 to GDS, ECO 3 runs on its routed database, and
 # the hand-off views come from the ECO database. Sign-off judges release 2.0
-# at both rates on its own database, then ECO 2 at both rates, one run at a
+# at both rates on its own database, then ECO 3 at both rates, one run at a
 # time. The own checks run on both databases whatever sign-off says. The
 # target fails if a sign-off run fails or if an own check fails without its
 # row in the pending list. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # once the figures have moved.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS = $(CONFIG):full $(CONFIG_4K144):full_4k144 $(CONFIG_ECO2):eco2 $(CONFIG_ECO2_4K144):eco2_4k144
+SIGNOFF_RUNS = $(CONFIG):full $(CONFIG_4K144):full_4k144 $(CONFIG_ECO3):eco3 $(CONFIG_ECO3_4K144):eco3_4k144
 
-signoff: $(FINAL_DEF) eco2 eco2-synth
-	$(MAKE) --no-print-directory eco2-views
+signoff: $(FINAL_DEF) eco3 eco3-synth
+	$(MAKE) --no-print-directory eco3-views
 	status=0; \
 	  $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF) run $(firstword $(subst :, ,$(run))) -j $(JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(lastword $(subst :, ,$(run))) || status=1;) \
 	  $(MAKE) --no-print-directory pending OWN_CHECKS='$(OWN_CHECKS_LAYOUT)' CHECKS_DIR=$(CHECKS_DIR)/base || status=1; \
-	  $(MAKE) --no-print-directory pending $(ECO2_VARS) OWN_CHECKS='$(OWN_CHECKS) reference-slack:reference_setup_slack' || status=1; \
+	  $(MAKE) --no-print-directory pending $(ECO3_VARS) OWN_CHECKS='$(OWN_CHECKS) reference-slack:reference_setup_slack' || status=1; \
 	  test $$status -eq 0
 
 # Design descriptions of the other configurations: design.json with the main
-# clock at 701.4 ps, and ECO 2's at both rates with the patched sources and
+# clock at 701.4 ps, and ECO 3's at both rates with the patched sources and
 # the bench runs that the patch adds. make designs writes them, and CI checks
 # that the committed copies are current.
 DESIGN_4K144 = designs/mvr_4k144.json
-DESIGN_ECO2 = designs/mvr_eco2.json
-DESIGN_ECO2_4K144 = designs/mvr_eco2_4k144.json
+DESIGN_ECO3 = designs/mvr_eco3.json
+DESIGN_ECO3_4K144 = designs/mvr_eco3_4k144.json
 DESIGN_RATE = python3 scripts/design_rate.py design.json
-ECO2_DESIGN_ARGS = --sources build/eco2/src $(foreach run,$(ECO2_RUNS),--run '$(subst ~, ,$(run))')
-DESIGN_OUTPUTS = $(DESIGN_4K144):0.7014: $(DESIGN_ECO2):0.8417:eco2 $(DESIGN_ECO2_4K144):0.7014:eco2
-design_args = --period-ns $(word 2,$(subst :, ,$(1))) $(if $(word 3,$(subst :, ,$(1))),$(ECO2_DESIGN_ARGS))
+ECO3_DESIGN_ARGS = --sources build/eco3/src $(foreach run,$(ECO3_RUNS),--run '$(subst ~, ,$(run))')
+DESIGN_OUTPUTS = $(DESIGN_4K144):0.7014: $(DESIGN_ECO3):0.8417:eco3 $(DESIGN_ECO3_4K144):0.7014:eco3
+design_args = --period-ns $(word 2,$(subst :, ,$(1))) $(if $(word 3,$(subst :, ,$(1))),$(ECO3_DESIGN_ARGS))
 
 .PHONY: designs check-designs check-designs-selftest
 designs:
