@@ -62,7 +62,10 @@
       "+test=stalls +seed=2",
       "+test=sizes +seed=3",
       "+test=malformed +seed=4",
-      "+test=apb +seed=5"
+      "+test=apb +seed=5",
+      "+test=presetn_events +seed=9",
+      "+test=presetn_frame_end +seed=10",
+      "+test=presetn_reads +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

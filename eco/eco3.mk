@@ -72,7 +72,7 @@ eco3: $(ECO3_RESULTS)/6_final.gds
 
 # Bench runs that the bench patch adds, with ~ for the space between
 # plusargs; make designs writes them into the ECO's design descriptions.
-ECO3_RUNS =
+ECO3_RUNS = +test=presetn_events~+seed=9 +test=presetn_frame_end~+seed=10 +test=presetn_reads~+seed=11
 
 # Patched sources come from the stamp's recipe
 $(ECO3_SRC)/rtl/%: $(ECO3_SRC)/stamp ;
