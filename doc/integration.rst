@@ -9,63 +9,55 @@ what the chip level must provide and what it can rely on. What is seen at the
 ports, registers and resets is specified in the interface specification, and
 the floorplan and power grid are derived in the design plan.
 
-The block is handed off as release 2.0: one database signed off at both
-rates, 701.4 ps and 841.7 ps. Against release 1.2 it adds a port stage of
-registers behind the luma and field inputs, with a four-beat buffer in each
-window fetch, and is laid out at 701.4 ps (runs/016-release20.rst). Every
-figure here comes from run 35, the sign-off of release 2.0 from an empty
-build folder at commit 6a61cd2 (folders ``full`` at 1.188 GHz and
-``full_4k144`` at 1.4256 GHz), and the own checks on the same build, unless
-its line names another source. Outline, pin sides and regions, bumps, grid
-and keep-out are release 1.2's; the placer chose new spots inside their
-regions for some pins (see Outline and pins), and the scan chains are
-longer. Each figure is given once below.
+The block is handed off as release 2.0.1, release 2.0's database with one
+functional ECO, signed off at both rates, 701.4 ps and 841.7 ps. Against
+release 1.2, release 2.0 adds a port stage of registers behind the luma and
+field inputs, with a four-beat buffer in each window fetch, and is laid out
+at 701.4 ps (runs/016-release20.rst). Every figure here comes from run 35,
+the sign-off of release 2.0 from an empty build folder at commit 6a61cd2
+(folders ``full`` at 1.188 GHz and ``full_4k144`` at 1.4256 GHz), and the
+own checks on the same build, unless its line names another source. Outline,
+pin sides and regions, bumps, grid and keep-out are release 1.2's; the placer
+chose new spots inside their regions for some pins (see Outline and pins),
+and the scan chains are longer. Each figure is given once below.
 
-Release 2.1 (ECO 2)
--------------------
+Release 2.0.1 (ECO 3)
+---------------------
 
-Release 2.1 adds CONTROL.temporal_off, which the firmware sets for the first
-frame after a scene cut so that the previous field's vectors do not steer
-it. It is a functional ECO on release 2.0's routed database, so outline,
+Release 2.0 lost status events across ``presetn``. An event that arose while
+``presetn`` was asserted, or that a status transfer carried which the
+``pclk`` side had answered but not yet captured at the assertion, never set
+its ERROR or IRQ_STATUS bit, so firmware that resets the APB domain alone
+could miss a frame-done or error interrupt. Release 2.0.1 sets those bits
+within one crossing time of the release, as the interface specification
+requires (Resets, and Status reads). Nothing else that is seen at the ports
+changes, and reads under dense polling keep within the crossing time.
+
+The change is a functional ECO on release 2.0's routed database. Outline,
 pins and their order, macros, grid, bumps and the place of every cell of
-release 2.0 are unchanged, and the chip takes release 2.1's views in place
-of release 2.0's. Until release 2.1 passes sign-off, release 2.0 is the
-signed-off release (see the README for the state of each).
+release 2.0 are unchanged, and the chip takes release 2.0.1's views in place
+of release 2.0's. The ECO added 14 cells in the register bank and removed,
+resized and moved none:
 
-.. list-table::
-   :header-rows: 1
+* an AO21 that holds the second stage of the status request's synchronizer
+  high while ``presetn`` is low, so that a transfer that arrives then is
+  captured after the release, and the ``clk`` side gathers later events for
+  the next one;
+* the scan flop ``u_regs.status_live``, low in ``presetn`` and high from the
+  first edge after it, with two gates that let the first capture after
+  ``presetn`` set events only, since its state can come from a request held
+  since power-up;
+* a buffer and nine AND2 gates that clear the event bits of the ``clk``
+  side's snapshot on ``rst_n``.
 
-   * - Address
-     - Name
-     - Access
-     - Fields
-     - Reset
-   * - 0x030
-     - CONTROL
-     - RW
-     - temporal_off 0
-     - 0
+``status_live`` joined the ``pclk`` chain, which now has 262 flops. The chain
+list in the build (``scan_chains.txt`` of the flow variant eco3) gives every
+chain's order.
 
-CONTROL is part of the committed set: a write takes effect at the frame
-boundary after the next COMMIT is taken, like SIZE or PENALTY. With
-temporal_off set, every temporal neighbour of the frame is absent and the
-previous-field memories are not read, but the field stream must still send
-the whole previous field, with the same ``tready`` and ERROR rules.
-
-Software tells the releases apart by a read of 0x030. Release 2.0 refuses
-it (``pslverr`` high, data 0), and release 2.1 completes it without
-``pslverr``. Firmware that runs on both must not write CONTROL on release
-2.0, where the write is refused and changes nothing.
-
-The ECO added 24 cells and removed, resized and moved none: three scan flops
-(``u_regs.control_reg``, ``u_regs.held[93]`` and ``u_regs.in_use[93]``), the
-0x030 decode and the CONTROL load and read (14 gates in the register bank),
-and seven OA21 gates in the candidate generator, on the enables of the three
-previous-field memories and of the four window groups that take field rows
-y and y+1. ``control_reg`` and ``held[93]`` joined the ``pclk`` chain, which
-now has 263 flops, and ``in_use[93]`` joined ``clk`` chain 9, now 750 flops.
-The chain list in the build (``scan_chains.txt`` of the flow variant eco2)
-gives every chain's order.
+Release 2.1, which adds CONTROL.temporal_off at 0x030 (see the interface
+specification), is not part of this hand-off and has not passed sign-off at
+701.4 ps. Its ECO scripts and patches stay in ``eco/`` and are built at
+commit 2b19d25.
 
 Hand-off views
 --------------
@@ -529,9 +521,8 @@ asynchronously cleared flops (the port handshakes and the reset
 synchronizers) are in the chains behind a scan multiplexer. The flow writes
 the chain order of release 2.0 to
 ``build/mvr/results/asap7/mvr/base/scan_chains.txt`` and the ECO stage that
-of release 2.1 to ``build/mvr/results/asap7/mvr/eco2/scan_chains.txt``. The
-table gives release 2.1's lengths; release 2.0 had 749 flops in chain 9 and
-261 in chain 16.
+of release 2.0.1 to ``build/mvr/results/asap7/mvr/eco3/scan_chains.txt``. The
+table gives release 2.0.1's lengths; release 2.0 had 261 flops in chain 16.
 
 .. csv-table::
    :header: "Chain", "Clock", "Flops", "``scan_in`` at x (um)", "``scan_out`` at x (um)"
@@ -545,18 +536,18 @@ table gives release 2.1's lengths; release 2.0 had 749 flops in chain 9 and
    6, ``clk``, 749, 99.660, 107.436
    7, ``clk``, 749, 107.628, 112.812
    8, ``clk``, 748, 117.804, 119.820
-   9, ``clk``, 750, 127.884, 133.740
+   9, ``clk``, 749, 127.884, 133.740
    10, ``clk``, 749, 136.044, 142.668
    11, ``clk``, 749, 147.180, 153.420
    12, ``clk``, 749, 157.452, 162.252
    13, ``clk``, 748, 165.132, 170.124
    14, ``clk``, 749, 172.620, 174.444
    15, ``clk``, 749, 183.660, 192.108
-   16, ``pclk``, 263, 130.284, 132.300
+   16, ``pclk``, 262, 130.284, 132.300
 
 ``scan_en`` drives a tree of 1,029 buffers and inverters with 12,487 loads
-in release 2.0 (12,490 in release 2.1, whose three new flops take the
-``scan_en`` net of their chain neighbour): the scan enable of 12,233 scan
+in release 2.0 (12,488 in release 2.0.1, whose new flop takes the
+``scan_en`` net of its chain neighbour): the scan enable of 12,233 scan
 flops, both select inputs of the nine scan
 multiplexers, the test enable of the 232 clock gates, and four gates that
 hold the synchronized resets inactive while ``scan_en`` is high. The

@@ -592,7 +592,12 @@ The resets change this as follows:
   crossing time before the assertion of ``rst_n`` may be lost.
 * ``presetn`` clears STATUS and FRAMES. They read 0 until the first transfer
   after the release lands, which is within one crossing time of the release,
-  or of the release of ``rst_n`` if that comes later.
+  or of the release of ``rst_n`` if that comes later. A transfer that reached
+  the ``pclk`` side while ``presetn`` was asserted sets only its events, at
+  the first ``pclk`` edge after the release. Every event that came while
+  ``presetn`` was asserted, or that a transfer under way at the assertion
+  carried, sets its ERROR and IRQ_STATUS bits within one crossing time of the
+  release.
 
 Requests that meet
 ------------------

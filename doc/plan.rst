@@ -1070,6 +1070,9 @@ absent. Release 2.0 is signed off, so the change is made as a functional ECO
 on its routed database: ``rtl/`` and the flow stay as they are and still build
 release 2.0, the RTL change is a patch in ``eco/`` that make applies to a copy,
 and a script in ``eco/`` adds the difference to the routed database.
+Release 2.1 has not passed sign-off at 701.4 ps, and the build now carries
+ECO 3 on release 2.0 in its place, so ECO 2's scripts, patches and
+configurations run at commit 2b19d25.
 
 Where the change sits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1190,6 +1193,56 @@ as the start of their ``[frozen]`` table, and keep ports, pins, pin order,
 outline, placement and the clock tree, with the three new registers listed
 as the tree's only new sinks. Logic and netlist are not kept, since a
 functional ECO changes them.
+
+ECO 3: status events across presetn
+-----------------------------------
+
+The status handshake of release 2.0 takes the ``pclk`` side's request
+synchronizer as its acknowledge. That synchronizer has no reset, so while
+``presetn`` holds the status registers in reset, and the capture with them,
+it still answers every request. The ``clk`` side then counts each transfer
+as delivered and clears its event accumulators when it sends the next, so
+every event carried while ``presetn`` is low is lost, and so is a transfer
+that the synchronizer answered in the ``pclk`` cycle before the assertion.
+Release 2.0.1 mends this as a functional ECO on release 2.0's database, in
+the same way as ECO 2: a patch in ``eco/`` for a copy of ``rtl/``, and a
+script that adds the difference to the routed database. The configuration
+crossing needs no change, because its acknowledge is the ``clk`` side's take
+register, which ``rst_n`` clears.
+
+Taking the acknowledge from ``status_req_seen``, the register that marks the
+capture, would also deliver the events, but it adds a ``pclk`` cycle to
+every handshake and breaks the crossing time of doc/interface.rst (Status
+reads), which the handshake meets with under a nanosecond to spare. The
+mend keeps the handshake's timing whenever ``presetn`` is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+   * - status request synchronizer, ``pclk``
+     - the second stage takes ``meta | (sync & !presetn)``: it may rise but not fall while ``presetn`` is low, so a transfer that arrives then, or that arrived just before the assertion, is captured at the first edge after the release, and the ``clk`` side sends nothing new meanwhile; its events gather in the accumulators for the next transfer
+   * - ``status_live``, ``pclk``
+     - a new flop, 0 in ``presetn`` and 1 from the first edge after it; the first capture after ``presetn`` sets events only, because the request it takes may have stood high since power-up over a snapshot that no transfer carried
+   * - snapshot, ``clk``
+     - the event bits (done, taken, error) clear on ``rst_n``, so that such a capture sets none; the state bits stay, so a transfer in flight at an ``rst_n`` assertion still lands the state it was sent with
+
+A transfer held through ``presetn`` lands again if it had already landed
+before the assertion, which the interface allows. The hold is an enable on
+the synchronizer's second stage from the stage itself, which the sign-off
+configurations of ECO 3 list under the crossing's ``gated_by``.
+
+The netlist difference is 14 cells, against 100 that the ECO may add: the
+flop, one AO21 in front of the second stage, a NOR2 and an AO21 that give
+the load and keep selects of the 18 state registers with ``status_live``,
+and a buffer with nine AND2 gates on the event bits of the snapshot. The
+cells are placed and legalized, the touched nets routed again and the chain
+list written as for ECO 2. ``status_live`` follows ``status_req_seen`` on the
+``pclk`` chain (261 to 262 flops) and takes its clock leaf. ``clk`` gains no
+sink. The configurations ``signoff/mvr_eco3.toml`` and
+``signoff/mvr_eco3_4k144.toml`` keep the same ``[frozen]`` table as ECO 2,
+with ``status_live`` as the tree's one new sink.
 
 Verification plan
 -----------------
