@@ -69,3 +69,31 @@ mvr_eco2_4k144,setup_slack_ns,0.021376
 mvr_eco2_4k144,synth_cells,46855
 mvr_eco2_4k144,timed_endpoints,63342
 mvr_eco2_4k144,wire_length_um,319990
+mvr_eco3,bench_cycles_per_vector,205
+mvr_eco3,cell_area_um2,8884.47
+mvr_eco3,core_area_um2,31296.8
+mvr_eco3,die_area_um2,32087.7
+mvr_eco3,excepted_endpoints,516
+mvr_eco3,exceptions,13
+mvr_eco3,hold_slack_ns,0.00295
+mvr_eco3,max_delays_ns,0.8417
+mvr_eco3,period_ns,0.8417
+mvr_eco3,power_mw,51.8455
+mvr_eco3,setup_slack_ns,0.147115
+mvr_eco3,synth_cells,47173
+mvr_eco3,timed_endpoints,63332
+mvr_eco3,wire_length_um,319670
+mvr_eco3_4k144,bench_cycles_per_vector,205
+mvr_eco3_4k144,cell_area_um2,8884.47
+mvr_eco3_4k144,core_area_um2,31296.8
+mvr_eco3_4k144,die_area_um2,32087.7
+mvr_eco3_4k144,excepted_endpoints,516
+mvr_eco3_4k144,exceptions,13
+mvr_eco3_4k144,hold_slack_ns,0.00295
+mvr_eco3_4k144,max_delays_ns,0.7014
+mvr_eco3_4k144,period_ns,0.7014
+mvr_eco3_4k144,power_mw,62.2562
+mvr_eco3_4k144,setup_slack_ns,0.024541
+mvr_eco3_4k144,synth_cells,47173
+mvr_eco3_4k144,timed_endpoints,63332
+mvr_eco3_4k144,wire_length_um,319670
