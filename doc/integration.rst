@@ -546,8 +546,8 @@ table gives release 2.0.1's lengths; release 2.0 had 261 flops in chain 16.
    16, ``pclk``, 262, 130.284, 132.300
 
 ``scan_en`` drives a tree of 1,029 buffers and inverters with 12,487 loads
-in release 2.0 (12,488 in release 2.0.1, whose new flop takes the
-``scan_en`` net of its chain neighbour): the scan enable of 12,233 scan
+in release 2.0 (release 2.0.1's new flop takes the ``scan_en`` net of its
+chain neighbour): the scan enable of 12,233 scan
 flops, both select inputs of the nine scan
 multiplexers, the test enable of the 232 clock gates, and four gates that
 hold the synchronized resets inactive while ``scan_en`` is high. The

@@ -477,6 +477,28 @@ the commit named.
      - 54,133
      - 8,886.1
      - ``018-eco2-sweeps.rst``
+   * - 42
+     - 342fc61 (ECO 3)
+     - whole sign-off of ``mvr_eco3_4k144`` on the ECO database of a rebuilt release 2.0, before the bench patch; all but the record passed
+     - +24.5
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,123
+     - 8,884.5
+     - ``019-eco3.rst``
+   * - 43
+     - 3827a5f (ECO 3)
+     - release 2.0 and ECO 3: make signoff from an empty build folder, PASS on all four configurations
+     - +24.5 (+147.1 at 841.7)
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,123
+     - 8,884.5
+     - ``019-eco3.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last
@@ -497,5 +519,8 @@ netlist and parasitics and hold from the flow's report. Runs 36 to 38 are ECO 2 
 701.4 ps, whose port-budget reference register the ECO changed
 (``017-eco2.rst``). Runs 39 to 41 are whole sign-off runs on run 38's
 build at later commits, with the same databases; run 40 renewed the ECO's
-rows of ``signoff.csv`` with equal figures (``018-eco2-sweeps.rst``). From run 12 on, the RTL carries the
+rows of ``signoff.csv`` with equal figures (``018-eco2-sweeps.rst``). Runs
+42 on are ECO 3 on release 2.0's database, rebuilt on another machine with
+the same figures; run 43 added the rows of ``mvr_eco3`` and
+``mvr_eco3_4k144`` to ``signoff.csv`` (``019-eco3.rst``). From run 12 on, the RTL carries the
 assertions beside the SRAM clock gates, which leave the netlist unchanged.

@@ -17,72 +17,64 @@ north of centre, and the PLL keep-out is the empty square outlined in red at
 the northeast corner. Cells are coloured by unit: window fetch orange,
 window read red, bilinear lanes blue, patch purple, bicubic lanes green,
 candidates yellow, sequencer pink, select cyan, registers grey, and the
-top level with the clock tree light grey.
+top level with the clock tree light grey. Release 2.0.1 adds 14 cells in and
+beside the register bank (runs/019-eco3-cells.png).
 
 ## Targets and results
 
-### Release 2.1 (ECO 2), in progress
+### Release 2.0.1 (ECO 3)
 
-Release 2.1 adds CONTROL.temporal_off at 0x030, which drops the temporal
-candidates for a frame such as the first after a scene cut
-(doc/interface.rst, Candidates and Registers). It is a functional ECO on
-release 2.0's routed database: `rtl/` and the flow stay release 2.0's, the
-RTL and bench changes are patches in `eco/` that make applies to copies, and
-`eco/eco2.tcl` adds the 24 cells of the difference to the routed database
-(doc/plan.rst, ECO 2; runs/017-eco2.rst). Its configurations are
-`signoff/mvr_eco2.toml` (841.7 ps) and `signoff/mvr_eco2_4k144.toml`
-(701.4 ps). **Release 2.1 is not signed off, and release 2.0 (tag `v2.0`)
-stays the signed-off release**; `make signoff` now builds release 2.0,
-applies the ECO and judges all four configurations.
+Release 2.0 lost status events across `presetn`: an event that came while
+`presetn` was held, or that a status transfer answered just before its
+assertion carried, never set its ERROR or IRQ_STATUS bit. Release 2.0.1
+mends the status crossing so that those bits are set within one crossing
+time of the release (doc/interface.rst, Status reads), with the handshake's
+timing unchanged while `presetn` is high. It is a functional ECO on release
+2.0's routed database: `rtl/` and the flow stay release 2.0's, the RTL and
+bench changes are patches in `eco/` that make applies to copies, and
+`eco/eco3.tcl` adds the 14 cells of the difference (doc/plan.rst, ECO 3;
+runs/019-eco3.rst). Its configurations are `signoff/mvr_eco3.toml`
+(841.7 ps) and `signoff/mvr_eco3_4k144.toml` (701.4 ps), under release
+2.0's limits. The same change makes `make pending` and `make signoff` fail
+when an own check fails or cannot run without its row in `tb/pending`.
 
-One `make signoff` from a clean clone of commit 133d00b with an empty build
-folder (run 38, runs/017-eco2.rst) rebuilt release 2.0 byte for byte, applied
-the ECO and gave **SIGNOFF PASS** on `mvr`, `mvr_4k144` and `mvr_eco2`
-(841.7 ps), and **SIGNOFF FAIL** on `mvr_eco2_4k144` (701.4 ps) on one goal
-only, setup at SS, with every own check passing on both databases. The
-bench then gained sweeps of `presetn` across the take of a pending commit
-and of COMMIT around a frame end. Whole sign-off runs of both ECO
-configurations on the same build at commit 3587ff4 (run 40,
-runs/018-eco2-sweeps.rst) gave **SIGNOFF PASS** on `mvr_eco2` (29 passed)
-and **SIGNOFF OPEN** on `mvr_eco2_4k144` (28 passed, open: the same goal at
-21.4 ps). On that build, `signoff run --release` gave **SIGNOFF PASS** on
-`mvr` and `mvr_4k144` from commit 6222c28 (run 39, 29 passed each) and on
-`mvr_eco2` from commit 0681360 (run 41, 30 passed).
-
-The open goal is a measurement of sign-off's port-budget reference
-register. Sign-off counts every port budget from the one register nearest
-the mean clock arrival, and the registers nearest the mean lie thousandths
-of a picosecond apart with late arrivals up to 4.2 ps apart (`make
-mean-arrival`). The ECO's one new `clk` register moved the mean by 0.0008 ps,
-sign-off took another register, and every port path read 3.2 ps worse with
-no path changed. Timed against release 2.0's reference registers, every
-path keeps its slack (`make check-reference-slack`, 24.5 ps as release
-2.0), which stands in for the goal in a `tool:` row in `tb/pending`, so a
-whole run ends OPEN and `--release` fails on `mvr_eco2_4k144`. Every figure
-below is run 38's unless the row says otherwise; release 2.0's figures are
-in its section below.
+One `make signoff` from a clean clone of commit 3827a5f with an empty build
+folder (run 43, runs/019-eco3.rst) rebuilt release 2.0 with the same DEF and
+figures as before, applied the ECO and gave **SIGNOFF PASS** on all four
+configurations: `mvr` and `mvr_4k144` (28 passed each), `mvr_eco3` and
+`mvr_eco3_4k144` (29 passed each, with `--record`), and every own check
+passed on both databases. **Release 2.0.1 is signed off at both rates**
+once `signoff run --release` passes on both ECO configurations (last row).
+Every figure below is run 43's; release 2.0's are in its section below.
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
 |---|---|---|---|---|---|
-| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +21.4 ps in runs 38 and 40 (release 2.0 +24.5); +24.5 ps against release 2.0's reference registers (run 38's build, check at commit 74c4199) | +149.5 ps (release 2.0 +147.1); +147.1 ps against release 2.0's reference registers | sign-off slack and goals; `make check-reference-slack` | 701.4 ps open, `tool:` row in `tb/pending`; 841.7 ps closed |
-| hold, both modes, `scan_en` timed | not negative at SS and FF | +14.9 ps SS, +2.9 ps FF | the same | sign-off slack and goals | closed |
-| main-clock skew | `clock_skew_ns` at most 72 ps; spread at most 72 ps at each corner | 41.7 ps; 48.3 / 32.7 / 25.4 ps at SS / TT / FF | the same tree | sign-off clocks, `make check-skew` on the ECO database | closed |
-| throughput | at most 256 cycles a vector | 205 with `temporal_off` clear and set | the same | bench `cycles_per_vector` | closed |
-| resets and commits across the crossing | each reset alone at its minimum length in each cycle of a transfer between clocks | both runs pass in sign-off's bench at 701.4 ps | `presetn` at each of 105 `clk` cycles across a commit's take: 89 sets taken whole, 16 dropped, none mixed; COMMIT in each of 13 `pclk` cycles around a frame end: old or new set whole (four-state simulator, 841.7 ps) | bench `+test=control_resets +seed=8`, `+test=control +seed=7` (run 40) | closed |
-| power at the virus, SS | at most 1% over release 2.0: 62.88 mW, 52.36 mW | 62.256 mW (release 2.0 62.256) | 51.846 mW (51.845) | sign-off power | closed |
-| static IR at 1.25 times the virus | 3% a rail (2.4% at the virus) | 1.82% VSS, 1.31% VDD, as release 2.0 | 1.52%, 1.09% | sign-off ir | closed |
-| ECO cells | `cells_moved` 0, `cells_added` at most 300 (plan: about 30) | 24 added, 0 removed, resized or moved, 65 nets rerouted | the same | sign-off frozen | closed |
-| logic | equal to the synthesis of the patched RTL | equivalence and RTL check passed | the same | sign-off equiv, rtl | closed |
-| scan | every chain shifts, new flops on chains of their own clock | 17 chains pass, chain 9 750 flops, chain 16 263 | the same | `make check-scan` on the ECO database | closed |
-| reset, views, hand-off SDC, workload power, SLVT, floorplan | the own checks | all pass on the ECO database; SLVT 5.68% of 54,133 cells; workload cells 15.066 mW | the same | `make pending` with the ECO's settings | closed |
-| mutants, coverage | survivors get better tests | 29 of 30 killed, 99.66% lines, 98.32% branches, in runs 38 and 40 (the survivor is release 2.0's row `mutant_read_valid_reset`) | the same | sign-off mutants, coverage | closed |
-| cell area | | 8,886.1 um2 (release 2.0 8,883.0) | the same | sign-off placement | |
-| locked bench on the patched RTL | every run passes | six of seven; `+test=apb` fails at its read of 0x030, which release 2.1 maps | the same | the simulator | open, row in `tb/pending` |
-| `signoff run --release` on all four configurations | SIGNOFF PASS | `mvr_4k144` PASS (run 39, 6222c28); `mvr_eco2_4k144` not run, since its goal is open | `mvr` PASS (run 39, 6222c28); `mvr_eco2` PASS (run 41, 0681360) | sign-off | open for `mvr_eco2_4k144` |
+| setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +24.5 ps (release 2.0 +24.5) | +147.1 ps (147.1) | sign-off slack and goals | closed |
+| hold, both modes, `scan_en` timed | not negative at SS and FF | +18.1 ps SS, +2.9 ps FF | the same | sign-off slack and goals | closed |
+| main-clock skew | `clock_skew_ns` at most 72 ps | 41.8 ps, as release 2.0 | the same tree | sign-off clocks and goals | closed |
+| status events across `presetn` | set within one crossing time of the release | every round and every offset before the landing sets ERROR, IRQ_STATUS and `irq`; release 2.0 fails both runs | the same | bench `+test=presetn_events +seed=9`, `+test=presetn_frame_end +seed=10` | closed |
+| status reads | no older than one crossing time, 83.4 ns, also after `presetn` | locked `+test=resets +seed=1` and `+test=presetn_reads +seed=11` pass | the same | sign-off bench, 14 of 14 runs | closed |
+| throughput | at most 256 cycles a vector | 205 | 205 | bench `cycles_per_vector` | closed |
+| power at the virus, SS | at most 1% over release 2.0: 62.88 mW, 52.36 mW | 62.256 mW (release 2.0 62.256) | 51.845 mW (51.845) | sign-off power | closed |
+| static IR at 1.25 times the virus | 3% a rail (2.4% at the virus) | 1.82% at the virus, as release 2.0 | 1.52% | sign-off ir | closed |
+| ECO cells | `cells_moved` 0, `cells_added` at most 100 (plan: 14) | 14 added, 0 removed, resized or moved, 33 nets routed again | the same | sign-off frozen, goals | closed |
+| logic | equal to the synthesis of the patched RTL | equivalence, RTL and crossing checks passed | the same | sign-off equiv, rtl, crossings | closed |
+| mutants, coverage | sign-off's bars; survivors get better tests | 28 of 30 killed, 99.66% lines, 98.30% branches (survivors: release 2.0's rows) | the same | sign-off mutants, coverage | closed |
+| own checks | every own check passes, or `make signoff` fails | reset, scan (pclk chain 262 flops), cells, skew, floorplan, lanes, random start, views, hand-off SDC, workload power and reference slack pass on the ECO database | the same | `make pending` with the ECO's settings | closed |
+| `make pending`, `make signoff` on a failed own check | fail unless the key has its row with a reason | `make pending OWN_CHECKS='nosuch:demo_key'` fails; passes with a row and reason | the same | `make check-pending-selftest` | closed |
+| `signoff run --release` | SIGNOFF PASS | `mvr_eco3_4k144` running (run 44) | `mvr_eco3` to follow (run 45) | sign-off | open until both pass |
+
+Release 2.1 (ECO 2, CONTROL.temporal_off at 0x030) is not part of the build:
+it passed sign-off at 841.7 ps but not at 701.4 ps, where one goal stayed
+open on sign-off's choice of the port-budget reference register
+(runs/017-eco2.rst, runs/018-eco2-sweeps.rst). Its patches, stage, make
+rules, configurations and design descriptions stay in `eco/`, `signoff/`
+and `designs/`, and commit 2b19d25 builds and judges it with its own `make
+signoff`.
 
 ### Release 2.0
 
-**Release 2.0 is the signed-off release**: one database signed off at
+Release 2.0 is one database signed off at
 1.4256 GHz (4K144, `clk` at 701.4 ps, `signoff/mvr_4k144.toml`) and at
 1.188 GHz (4K120, 841.7 ps, `signoff/mvr.toml`). One `make signoff` from a
 clean checkout of commit 6a61cd2 with an empty build folder gave **SIGNOFF
@@ -95,7 +87,7 @@ PASS** on both (29 passed each, the lock and record checks included), and
 by checking out commit 16548c6 (tag `v1.2`) and running `make signoff`
 there. Release 2.0 itself is built by checking out tag `v2.0` and running
 `make signoff` there; on main, `make signoff` still rebuilds its database,
-byte for byte, as the start of ECO 2.
+byte for byte, as the start of ECO 3.
 
 Against release 1.2 the RTL gained a port stage of registers behind the
 luma inputs (with a four-beat buffer in each window fetch, commit 4415c38)
@@ -196,9 +188,9 @@ placed netlist with the RTL, the early sign-off on the placed DEF, the
 floorplan and scan check, and the bad inputs that each own check must fail
 on. The 4K144 configuration's lock and design description are checked as
 well, and that the descriptions are current (`make check-designs`), and
-for ECO 2 that both patches apply, its lock holds at both rates and the
+for ECO 3 that both patches apply, the lock holds at both rates and the
 patched bench passes on the patched RTL. On a
-clean clone of commit 0681360 with an empty HOME it passed in 32 minutes on
+clean clone of commit 3827a5f with an empty HOME it passed in 29 minutes on
 4 cores (`CI_JOBS=4`), beside a sign-off run.
 Other targets:
 
@@ -217,11 +209,12 @@ Other targets:
 | `make timing-report` | setup endpoints of a sign-off run by unit and path group, and the worst paths in full, at the rate of `MVR_CLK_PERIOD` (701.4 by default) |
 | `make scan-enable-report` | the latest and earliest arrival of `scan_en` at SS, from the pin |
 | `make checks` | the project's own checks on the routed design |
-| `make eco2-sources`, `make eco2-synth`, `make eco2` | ECO 2: the patched copies of `rtl/` and `tb/` in `build/eco2/src`, their synthesis, and the ECO on release 2.0's routed database (flow variant `eco2`) |
-| `make eco2-views`, `make eco2-check-NAME`, `make eco2-picture` | the hand-off views of the ECO database in `build/mvr/views_eco2/`, one own check on it (such as `eco2-check-scan`), and the picture with the ECO's cells marked |
+| `make eco3-sources`, `make eco3-synth`, `make eco3` | ECO 3: the patched copies of `rtl/` and `tb/` in `build/eco3/src`, their synthesis, and the ECO on release 2.0's routed database (flow variant `eco3`) |
+| `make eco3-views`, `make eco3-check-NAME`, `make eco3-picture` | the hand-off views of the ECO database in `build/mvr/views_eco3/`, one own check on it (such as `eco3-check-scan`), and the picture with the ECO's cells marked |
 | `make check-reference-slack` | setup of release 2.0's and the ECO's sign-off netlists against release 2.0's port-budget reference registers |
 | `make mean-arrival MEAN_RUN=...` | the registers nearest the mean arrival of `clk` at SS in a sign-off run, with their early and late arrivals and the one that sign-off takes as the port budgets' reference |
-| `make signoff` | the whole level from a clean checkout: release 2.0 to GDS, ECO 2 on it and the ECO's views, then `signoff run` on `signoff/mvr.toml`, `mvr_4k144.toml`, `mvr_eco2.toml` and `mvr_eco2_4k144.toml` one after the other, the layout checks on release 2.0's database and every own check on the ECO's (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make pending` | every own check, each failure with its row for the pending list; fails if a failed check's key has no row with a reason in `tb/pending` |
+| `make signoff` | the whole level from a clean checkout: release 2.0 to GDS, ECO 3 on it and the ECO's views, then `signoff run` on `signoff/mvr.toml`, `mvr_4k144.toml`, `mvr_eco3.toml` and `mvr_eco3_4k144.toml` one after the other, the layout checks on release 2.0's database and every own check on the ECO's; fails if a sign-off run fails or an own check fails without its row (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 The power-virus stimulus is the bench run `+test=virus` of
 `tb/mvr_tb.sv`; sign-off takes the power and IR activity from it, and
@@ -245,9 +238,9 @@ their versions and which step each one runs.
 | `constraints/` | functional and shift-mode constraints, and the flow's constraints |
 | `flow/` | the flow settings, the list of gated register groups, and the floorplan, macro, power-grid, scan, clock-tree, threshold recovery, export and power-report scripts and rules |
 | `scripts/` | own checks and generators (bumps, floorplan check, SLVT share, clock skew, IR maps, power report and hold duty, workload power check) |
-| `signoff/` | the sign-off configurations of release 2.0 at both rates (`mvr.toml` at 1.188 GHz, `mvr_4k144.toml` at 1.4256 GHz) and of ECO 2 (`mvr_eco2.toml`, `mvr_eco2_4k144.toml`), what they share (`mvr_common.toml`), the specification's limits of each, and the locked limits of ECO 1, kept for release 1.1's commit |
-| `designs/` | the design descriptions at 1.4256 GHz and of ECO 2 at both rates, written from `design.json` by `make designs` |
-| `eco/` | ECO 2: the RTL and bench patches, the stage on the routed database and its make rules |
+| `signoff/` | the sign-off configurations of release 2.0 at both rates (`mvr.toml` at 1.188 GHz, `mvr_4k144.toml` at 1.4256 GHz) and of ECO 3 (`mvr_eco3.toml`, `mvr_eco3_4k144.toml`), what they share (`mvr_common.toml`), the specification's limits of each, the locked limits of ECO 1, kept for release 1.1's commit, and ECO 2's configurations and limits, which run at commit 2b19d25 |
+| `designs/` | the design descriptions at 1.4256 GHz and of ECO 3 at both rates, written from `design.json` by `make designs`, and ECO 2's, which run at commit 2b19d25 |
+| `eco/` | ECO 3: the RTL and bench patches, the stage on the routed database and its make rules; ECO 2's, outside the build, which run at commit 2b19d25 |
 | `doc/` | the interface specification, the plan, the integration notes and the design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the last recorded sign-off of each configuration |
 | `tests/cases/` | the bad inputs of the own checks |
