@@ -1278,3 +1278,9 @@ for word and runs these cases:
      - each reset alone with the bit in use, with a commit pending, and with an access in the first cycle after its release (E2-1, E2-4); ``presetn`` at each ``clk`` cycle from 24 before to 80 after a frame's last output word with a commit pending that flips the bit and changes the other fields, so that the set is taken whole or dropped and a mix of the two fails the word checks
    * - ``+test=throughput_temporal_off`` (release 2.1)
      - the workload's rows with the bit set, ``cycles_per_vector``
+   * - ``+test=presetn_events`` (release 2.0.1)
+     - ``presetn`` held while a dropped beat and a whole frame pass, in eight rounds with the beat on each stream; ERROR, IRQ_STATUS, FRAMES and ``irq`` after the release, in four rounds at one crossing time of it
+   * - ``+test=presetn_frame_end`` (release 2.0.1)
+     - ``presetn`` asserted at each ``pclk`` cycle from a frame end to past the landing of the transfer that carries it, in four passes of hold lengths; IRQ_STATUS.done, ERROR.dropped and ``irq`` after the release wherever it came before the landing
+   * - ``+test=presetn_reads`` (release 2.0.1)
+     - STATUS and FRAMES read 0 to 9 ``pclk`` cycles after a ``presetn`` held across a frame, each no older than one crossing time or 0
