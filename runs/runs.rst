@@ -499,6 +499,17 @@ the commit named.
      - 54,123
      - 8,884.5
      - ``019-eco3.rst``
+   * - 44
+     - 3827a5f (ECO 3)
+     - ``--release`` on ``mvr_eco3_4k144`` from commit ce2ebf3, run 43's database: PASS, 30 passed
+     - +24.5
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,123
+     - 8,884.5
+     - ``019-eco3.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last

@@ -62,7 +62,7 @@ Every figure below is run 43's; release 2.0's are in its section below.
 | mutants, coverage | sign-off's bars; survivors get better tests | 28 of 30 killed, 99.66% lines, 98.30% branches (survivors: release 2.0's rows) | the same | sign-off mutants, coverage | closed |
 | own checks | every own check passes, or `make signoff` fails | reset, scan (pclk chain 262 flops), cells, skew, floorplan, lanes, random start, views, hand-off SDC, workload power and reference slack pass on the ECO database | the same | `make pending` with the ECO's settings | closed |
 | `make pending`, `make signoff` on a failed own check | fail unless the key has its row with a reason | `make pending OWN_CHECKS='nosuch:demo_key'` fails; passes with a row and reason | the same | `make check-pending-selftest` | closed |
-| `signoff run --release` | SIGNOFF PASS | `mvr_eco3_4k144` running (run 44) | `mvr_eco3` to follow (run 45) | sign-off | open until both pass |
+| `signoff run --release` | SIGNOFF PASS | `mvr_eco3_4k144` PASS, 30 passed (run 44, commit ce2ebf3, run 43's build) | `mvr_eco3` running (run 45) | sign-off | closed at 701.4 ps; 841.7 ps open until run 45 passes |
 
 Release 2.1 (ECO 2, CONTROL.temporal_off at 0x030) is not part of the build:
 it passed sign-off at 841.7 ps but not at 701.4 ps, where one goal stayed
