@@ -184,13 +184,19 @@ own checks then passed on both databases, ``reference_setup_slack``
 included. A local ``.ci/run`` on a clean clone of the same commit with an
 empty HOME passed in 29 minutes on 4 cores, beside run 43.
 
-Run 44 was ``signoff run signoff/mvr_eco3_4k144.toml --release`` from
+Runs 44 and 45: run 44 was ``signoff run signoff/mvr_eco3_4k144.toml --release`` from
 commit ce2ebf3, which adds the ECO's rows to ``runs/signoff.csv``, on run
 43's build:
 
 .. code-block:: text
 
    SIGNOFF PASS mvr_eco3_4k144: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 45 was the same on ``mvr_eco3``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvr_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 What was not run: a timing simulation of the new logic, since the bench
 runs on the RTL and sign-off's gate-level runs start from reset; and a

@@ -43,10 +43,10 @@ folder (run 43, runs/019-eco3.rst) rebuilt release 2.0 with the same DEF and
 figures as before, applied the ECO and gave **SIGNOFF PASS** on all four
 configurations: `mvr` and `mvr_4k144` (28 passed each), `mvr_eco3` and
 `mvr_eco3_4k144` (29 passed each, with `--record`), and every own check
-passed on both databases. `signoff run --release` then gave **SIGNOFF
-PASS** on `mvr_eco3_4k144` (run 44); its run on `mvr_eco3` (run 45) has no
-verdict recorded here, so 841.7 ps stays open for `--release` alone (last
-row).
+passed on both databases. `signoff run --release` from commit ce2ebf3 on
+that build then gave **SIGNOFF PASS** on `mvr_eco3_4k144` (run 44) and
+`mvr_eco3` (run 45), 30 passed each, so **release 2.0.1 is signed off at
+both rates**.
 Every figure below is run 43's; release 2.0's are in its section below.
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
@@ -64,7 +64,7 @@ Every figure below is run 43's; release 2.0's are in its section below.
 | mutants, coverage | sign-off's bars; survivors get better tests | 28 of 30 killed, 99.66% lines, 98.30% branches (survivors: release 2.0's rows) | the same | sign-off mutants, coverage | closed |
 | own checks | every own check passes, or `make signoff` fails | reset, scan (pclk chain 262 flops), cells, skew, floorplan, lanes, random start, views, hand-off SDC, workload power and reference slack pass on the ECO database | the same | `make pending` with the ECO's settings | closed |
 | `make pending`, `make signoff` on a failed own check | fail unless the key has its row with a reason | `make pending OWN_CHECKS='nosuch:demo_key'` fails; passes with a row and reason | the same | `make check-pending-selftest` | closed |
-| `signoff run --release` | SIGNOFF PASS | `mvr_eco3_4k144` PASS, 30 passed (run 44, commit ce2ebf3, run 43's build) | `mvr_eco3`: run 45 started from the same commit and build, no verdict recorded | sign-off | closed at 701.4 ps; open at 841.7 ps |
+| `signoff run --release` | SIGNOFF PASS | `mvr_eco3_4k144` PASS, 30 passed (run 44, commit ce2ebf3, run 43's build) | `mvr_eco3` PASS, 30 passed (run 45, the same commit and build) | sign-off | closed |
 
 Release 2.1 (ECO 2, CONTROL.temporal_off at 0x030) is not part of the build:
 it passed sign-off at 841.7 ps but not at 701.4 ps, where one goal stayed
