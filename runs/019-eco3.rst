@@ -1,4 +1,4 @@
-Runs 42 and 43: ECO 3, status events across presetn
+Runs 42 to 45: ECO 3, status events across presetn
 ===================================================
 
 Release 2.0 lost the status events that came while ``presetn`` was held.
@@ -178,10 +178,11 @@ log:
      - 14, 28 of 30
      - 14, 28 of 30
 
-Setup kept release 2.0's figure at both rates: the ECO adds no ``clk`` sink,
-and its wires did not change sign-off's port-budget reference register. The
-own checks then passed on both databases, ``reference_setup_slack``
-included. A local ``.ci/run`` on a clean clone of the same commit with an
+Setup kept release 2.0's figure at both rates, as the ECO adds no ``clk``
+sink; the reference register itself was not listed with ``make
+mean-arrival``. The layout checks then passed on release 2.0's database and
+every own check on the ECO's, ``reference_setup_slack`` included (24.5 ps
+and 147.1 ps against release 2.0's reference registers). A local ``.ci/run`` on a clean clone of the same commit with an
 empty HOME passed in 29 minutes on 4 cores, beside run 43.
 
 Runs 44 and 45: run 44 was ``signoff run signoff/mvr_eco3_4k144.toml --release`` from
@@ -198,7 +199,6 @@ Run 45 was the same on ``mvr_eco3``:
 
    SIGNOFF PASS mvr_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-What was not run: a timing simulation of the new logic, since the bench
-runs on the RTL and sign-off's gate-level runs start from reset; and a
+What was not run: a timing simulation of the new logic, and a
 sweep of ``presetn`` against ``rst_n`` across a status transfer, beyond the
 locked runs' reset rounds.

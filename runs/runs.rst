@@ -510,6 +510,17 @@ the commit named.
      - 54,123
      - 8,884.5
      - ``019-eco3.rst``
+   * - 45
+     - 3827a5f (ECO 3)
+     - ``--release`` on ``mvr_eco3`` from commit ce2ebf3, run 43's database: PASS, 30 passed
+     - +147.1 at 841.7
+     - 0
+     - +2.9
+     - -
+     - 0
+     - 54,123
+     - 8,884.5
+     - ``019-eco3.rst``
 
 The first synthesis and the choice of ``LANES`` are in
 ``001-first-synthesis.rst``. ``signoff.csv`` holds the figures of the last

@@ -39,22 +39,28 @@ runs/019-eco3.rst). Its configurations are `signoff/mvr_eco3.toml`
 when an own check fails or cannot run without its row in `tb/pending`.
 
 One `make signoff` from a clean clone of commit 3827a5f with an empty build
-folder (run 43, runs/019-eco3.rst) rebuilt release 2.0 with the same DEF and
-figures as before, applied the ECO and gave **SIGNOFF PASS** on all four
-configurations: `mvr` and `mvr_4k144` (28 passed each), `mvr_eco3` and
-`mvr_eco3_4k144` (29 passed each, with `--record`), and every own check
-passed on both databases. `signoff run --release` from commit ce2ebf3 on
+folder (run 43, runs/019-eco3.rst) rebuilt release 2.0 with the figures
+that `runs/signoff.csv` holds for it, applied the ECO and gave **SIGNOFF
+PASS** on all four configurations: `mvr` and `mvr_4k144` (28 passed each),
+`mvr_eco3` and `mvr_eco3_4k144` (29 passed each, with `--record`). The
+layout checks passed on release 2.0's database and every own check on the
+ECO's. `signoff run --release` from commit ce2ebf3 on
 that build then gave **SIGNOFF PASS** on `mvr_eco3_4k144` (run 44) and
 `mvr_eco3` (run 45), 30 passed each, so **release 2.0.1 is signed off at
 both rates**.
-Every figure below is run 43's; release 2.0's are in its section below.
+Every figure below is run 43's unless its row names another source;
+release 2.0's are in its section below. Three weaknesses of the new bench
+runs stay open (runs/019-eco3.rst): a hold that lets the request fall but
+not rise escapes them at 701.4 ps, their strictest offsets come from their
+own reference frames, and event bits left set through `rst_n` show only from
+an unknown power-up state in the four-state simulator.
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
 |---|---|---|---|---|---|
 | setup at SS, TNS 0 | at most 2 ps below release 2.0: +22.5 ps at 701.4 ps, +145.1 ps at 841.7 ps | +24.5 ps (release 2.0 +24.5) | +147.1 ps (147.1) | sign-off slack and goals | closed |
 | hold, both modes, `scan_en` timed | not negative at SS and FF | +18.1 ps SS, +2.9 ps FF | the same | sign-off slack and goals | closed |
 | main-clock skew | `clock_skew_ns` at most 72 ps | 41.8 ps, as release 2.0 | the same tree | sign-off clocks and goals | closed |
-| status events across `presetn` | set within one crossing time of the release | every round and every offset before the landing sets ERROR, IRQ_STATUS and `irq`; release 2.0 fails both runs | the same | bench `+test=presetn_events +seed=9`, `+test=presetn_frame_end +seed=10` | closed |
+| status events across `presetn` | set within one crossing time of the release | every round and every offset before the landing sets ERROR, IRQ_STATUS and `irq` (sign-off bench of run 43); release 2.0's RTL fails both runs (four-state simulator, commit 56f48ae) | the same | bench `+test=presetn_events +seed=9`, `+test=presetn_frame_end +seed=10` | closed |
 | status reads | no older than one crossing time, 83.4 ns, also after `presetn` | locked `+test=resets +seed=1` and `+test=presetn_reads +seed=11` pass | the same | sign-off bench, 14 of 14 runs | closed |
 | throughput | at most 256 cycles a vector | 205 | 205 | bench `cycles_per_vector` | closed |
 | power at the virus, SS | at most 1% over release 2.0: 62.88 mW, 52.36 mW | 62.256 mW (release 2.0 62.256) | 51.845 mW (51.845) | sign-off power | closed |
@@ -88,8 +94,8 @@ PASS** on both (29 passed each, the lock and record checks included), and
 **release 2.0 is commit 12769ea** (tag `v2.0`). Release 1.2 is still built
 by checking out commit 16548c6 (tag `v1.2`) and running `make signoff`
 there. Release 2.0 itself is built by checking out tag `v2.0` and running
-`make signoff` there; on main, `make signoff` still rebuilds its database,
-byte for byte, as the start of ECO 3.
+`make signoff` there; on main, `make signoff` still rebuilds its database
+as the start of ECO 3 (run 43 gave its recorded figures).
 
 Against release 1.2 the RTL gained a port stage of registers behind the
 luma inputs (with a four-beat buffer in each window fetch, commit 4415c38)
@@ -215,7 +221,7 @@ Other targets:
 | `make eco3-views`, `make eco3-check-NAME`, `make eco3-picture` | the hand-off views of the ECO database in `build/mvr/views_eco3/`, one own check on it (such as `eco3-check-scan`), and the picture with the ECO's cells marked |
 | `make check-reference-slack` | setup of release 2.0's and the ECO's sign-off netlists against release 2.0's port-budget reference registers |
 | `make mean-arrival MEAN_RUN=...` | the registers nearest the mean arrival of `clk` at SS in a sign-off run, with their early and late arrivals and the one that sign-off takes as the port budgets' reference |
-| `make pending` | every own check, each failure with its row for the pending list; fails if a failed check's key has no row with a reason in `tb/pending` |
+| `make pending` | every own check, each failure with its row for the pending list; fails if a failed check's key has no row with a reason in `tb/pending` or `signoff/pending` |
 | `make signoff` | the whole level from a clean checkout: release 2.0 to GDS, ECO 3 on it and the ECO's views, then `signoff run` on `signoff/mvr.toml`, `mvr_4k144.toml`, `mvr_eco3.toml` and `mvr_eco3_4k144.toml` one after the other, the layout checks on release 2.0's database and every own check on the ECO's; fails if a sign-off run fails or an own check fails without its row (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 The power-virus stimulus is the bench run `+test=virus` of
