@@ -557,6 +557,9 @@ any other register of the set.
 A commit that completes at least one crossing time (see Status reads) before
 a frame ends is taken at the boundary after that frame, a later one there or
 at the next.
+If ``rst_n`` asserts within one crossing time of the opening that takes a set,
+the commit can stay pending, and the first boundary after the release then
+takes it again.
 
 Release 2.0 has no CONTROL register. There an access to 0x030 completes with
 ``pslverr`` high and reads 0, as for any address outside the table, while in
