@@ -630,6 +630,16 @@ No row stands in ``signoff/pending``. These rows of ``tb/pending`` are open:
      - the virus reads each window macro in 63.2% of its cycles, where the statement of work has every window macro read each cycle (see Power-virus stimulus)
    * - ``bench_slow_source_edge``
      - a luma source at exactly 64 beats per 256 cycles at random is below the bound and not run (see Luma sources)
+   * - ``sram_gate_net_choice``
+     - the SRAM clock gates pick their tree net by arrivals taken without their own pin and wire; the spread is met without a fix
+   * - ``port_register_move``
+     - the port-register move after the clock tree judges estimated arrivals, not routed ones
+   * - ``pin_spots``
+     - 104 pins sit at other spots than release 1.2's inside the same sides and regions, with no report giving reason
+   * - ``bench_presetn_landing``
+     - a status request hold that lets the request fall but not rise escapes the ``presetn`` sweeps at 701.4 ps, since the cycle before a landing is judged only for frames that land at the earliest edge of the reference frames
+   * - ``bench_event_clear_4state``
+     - event bits kept through ``rst_n`` are caught only from an unknown power-up state, in the four-state simulator
 
 The 8-lane build is not provided: the RTL stops elaboration for any lane
 count but 16 (``make check-lanes``). The SDC files depend on a procedure of the sign-off command for their

@@ -59,9 +59,12 @@ It added 14 cells and removed, resized and moved none.
      - the snapshot's done, taken and error bits cleared on ``rst_n``
      - beside each bit, 54.5 to 97.2 in y
 
-33 nets were routed again, with no router violation. The flow's own timing
-after the stage reads setup +21.3 ps and hold +5.2 ps at SS, and the worst
-hold through a new cell is +26.8 ps, at ``status_live``. The ``pclk`` chain
+33 nets were routed again, with no router violation. The stage's own
+timing, on its extraction with the flow's corners, reads setup +21.3 ps and
+hold +5.2 ps at WC, and setup +104.3 ps and hold -3.3 ps at BC. The worst
+hold through a new cell at either corner is +26.8 ps, at ``status_live``, so
+the BC path of -3.3 ps runs through none of them; it was not listed.
+Sign-off's hold at FF is +2.9 ps, as release 2.0's (run 43). The ``pclk`` chain
 has 262 flops, the ``clk`` chains are release 2.0's, and ``clk`` has no new
 sink.
 

@@ -53,7 +53,8 @@ release 2.0's are in its section below. Three weaknesses of the new bench
 runs stay open (runs/019-eco3.rst): a hold that lets the request fall but
 not rise escapes them at 701.4 ps, their strictest offsets come from their
 own reference frames, and event bits left set through `rst_n` show only from
-an unknown power-up state in the four-state simulator.
+an unknown power-up state in the four-state simulator (rows
+`bench_presetn_landing` and `bench_event_clear_4state` in `tb/pending`).
 
 | Target | Goal | 1.4256 GHz | 1.188 GHz | Measured by | Status |
 |---|---|---|---|---|---|
@@ -67,7 +68,7 @@ an unknown power-up state in the four-state simulator.
 | static IR at 1.25 times the virus | 3% a rail (2.4% at the virus) | 1.82% at the virus, as release 2.0 | 1.52% | sign-off ir | closed |
 | ECO cells | `cells_moved` 0, `cells_added` at most 100 (plan: 14) | 14 added, 0 removed, resized or moved, 33 nets routed again | the same | sign-off frozen, goals | closed |
 | logic | equal to the synthesis of the patched RTL | equivalence, RTL and crossing checks passed | the same | sign-off equiv, rtl, crossings | closed |
-| mutants, coverage | sign-off's bars; survivors get better tests | 28 of 30 killed, 99.66% lines, 98.30% branches (survivors: release 2.0's rows) | the same | sign-off mutants, coverage | closed |
+| mutants, coverage | sign-off's bars; survivors get better tests | 28 of 30 killed and 19 of 20 in the control draw, 99.66% lines, 98.30% branches (survivors: release 2.0's rows) | the same | sign-off mutants, coverage | closed |
 | own checks | every own check passes, or `make signoff` fails | reset, scan (pclk chain 262 flops), cells, skew, floorplan, lanes, random start, views, hand-off SDC, workload power and reference slack pass on the ECO database | the same | `make pending` with the ECO's settings | closed |
 | `make pending`, `make signoff` on a failed own check | fail unless the key has its row with a reason | `make pending OWN_CHECKS='nosuch:demo_key'` fails; passes with a row and reason | the same | `make check-pending-selftest` | closed |
 | `signoff run --release` | SIGNOFF PASS | `mvr_eco3_4k144` PASS, 30 passed (run 44, commit ce2ebf3, run 43's build) | `mvr_eco3` PASS, 30 passed (run 45, the same commit and build) | sign-off | closed |
